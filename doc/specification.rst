@@ -31,11 +31,14 @@ name                kind        use
 ``shift``           mode        ``scan_en`` = 1, both clocks at 100 MHz
 ==================  ==========  ===========================================================
 
-Each reset pin is sampled by a two-flop synchronizer in its own domain. Every
-other flop of that domain resets synchronously from the synchronizer output,
-so a reset takes effect two or three clock edges after the pin falls and
-ends two or three edges after it rises. No flop has an asynchronous reset,
-because the ASAP7 scan flops have none.
+Each reset pin is sampled by a two-flop synchronizer in its own domain,
+followed by a third flop that stretches every reset to at least two cycles,
+so that the other domain always sees it. Every control flop of the domain
+resets synchronously from this output, so a reset takes effect two or three
+clock edges after the pin falls and ends three or four edges after it
+rises. Data storage that is always written before it is read (FIFO words,
+read data registers, pipeline data behind a valid bit) has no reset. No flop
+has an asynchronous reset, because the ASAP7 scan flops have none.
 
 Every signal that crosses between the two domains goes through a
 synchronizer or a Gray-coded FIFO pointer, each behind a wrapper module. A
@@ -435,9 +438,11 @@ Line FIFOs
 
 The two incoming line buffers (``fakeregfile_128x64``) form one 256-word
 asynchronous FIFO, written from ``clk_fabric`` and read from ``clk_core``,
-with the buffer chosen by the top address bit. Its Gray pointers count
-words and sit in flops. The two outgoing buffers form a second FIFO in the
-other direction. The line FIFOs always hold whole lines, so a 256-pixel
+with the buffer chosen by the top address bit. The two outgoing buffers form
+a second FIFO in the other direction. The producer publishes whole lines
+through a small descriptor FIFO whose Gray pointers count lines, and the
+consumer returns its word pointer in Gray code, one word a cycle, so that
+every pointer changes one bit at a time. All pointers sit in flops. The line FIFOs always hold whole lines, so a 256-pixel
 line (43 words) can have five lines in flight and a 768-pixel line two.
 
 Pipeline
