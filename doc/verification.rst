@@ -21,16 +21,23 @@ run                what it shows
 ``swap``           back-to-back frames two lines high with history, one-beat packets
                    that change the key gain and the blend between frames, and
                    ``vout_tready`` low at the end of each frame (review R1, R2)
-``history``        history turned on and off from frame to frame (review R6)
+``history``        history turned on and off from frame to frame (review R6), with
+                   input gaps. The frames without history check the hit latency
+                   exactly and print ``FIGURE latency_cycles``
 ``edges``          logo crossing all four frame edges, footprints on texture edges and
                    tile corners, a horizon inside the frame, white logo over white
-                   video at a transparent edge (review R3, premultiplied texels)
-``core_reset``     ``rst_core_n`` alone in mid-traffic with fills and matte transfers
-                   in flight, and a beat offered in the first cycle after it ends
-                   (review R4, core reset and history)
-``fabric_reset``   ``rst_fabric_n`` alone during the preload with fills, history reads
-                   and write-backs in flight, then two frames with the same texture,
-                   the second showing the whole logo (review R4, R5, R12)
+                   video at a transparent edge (review R3, premultiplied texels). Then
+                   a grid nine tiles high, whose preload must stop at the window, and
+                   a frame with isolated misses that checks the miss bound and prints
+                   ``FIGURE miss_delay_cycles``
+``core_reset``     ``rst_core_n`` for 200 cycles in mid-traffic with fills and matte
+                   transfers in flight, overlapped by a fabric reset, then a packet
+                   that leaves some registers at zero, and a two-cycle ``rst_core_n``
+                   pulse in a later frame. Each reset is followed by a beat offered
+                   in its first cycle (review R4, core reset and history)
+``fabric_reset``   ``rst_fabric_n`` for 40 cycles during the preload with fills,
+                   history reads and write-backs in flight, and pulses of one and
+                   three cycles in later frames (review R4, R5, R12)
 ``texchange``      a 32 x 32 frame ending with fills outstanding, then a texture
                    change (review R5, generation numbers)
 ``short_lines``    all-hit frames 64 pixels wide with history, which report their rate
@@ -41,8 +48,51 @@ run                what it shows
 ``axi_errors``     read errors on a fill and on a history line, a write error, and read
                    data of the two IDs interleaved by beat
 ``regmap``         every register written, every class enabled with the design's ``K``,
-                   frames at the largest width (768 pixels, 128-word lines)
+                   frames at the largest width (768 pixels, 128-word lines). Then key
+                   sweeps of random pixels under an opaque graphic, one with every
+                   class and one for each class alone against a constant score
 =================  ===================================================================
+
+Checks
+------
+
+Every output beat is compared with the model. Besides, the testbench checks
+the following in every run:
+
+* ``vin_tready`` and ``vout_tvalid`` are low in a core reset, and the AXI
+  checker sees no valid or ready in a fabric reset and no new request while
+  the core is in reset.
+* No pixel leaves sooner than the hit latency after its acceptance.
+* A frame whose tile fetches follow from the stimulus alone fetches exactly
+  that many tiles. After a descriptor change this is the preload window plus
+  the demanded tiles, as long as no two of them share a set, and in later
+  frames it is the misses on the tiles that are kept. The generator leaves the
+  count out for frames after a reset or with read errors, for frames with a
+  set conflict, and for frames of fewer than 4,096 pixels, which may end with
+  fetches still in flight.
+* Runs that print the rate fail below 0.9 pixels per cycle.
+
+Without a hold, the block is a queue in front of a fixed pipeline, so a pixel
+leaves ``LATENCY`` cycles after its acceptance or one cycle after the pixel
+ahead of it, whichever is later. In the frames named for the exact check
+this must hold for every pixel except the first of the frame and one that
+follows a configuration beat, and at least one pixel must leave exactly
+``LATENCY`` cycles after its acceptance. In the frames named for the miss
+bound, the delay beyond that rule must stay within 300 cycles, and at least
+one miss must be seen. The generator asserts that every miss there needs a
+single tile and comes at least 16 pixels after the one before. Both checks
+need a run without resets and without output back-pressure. The hit latency
+is 23 cycles.
+
+A short reset takes effect after its pin has risen, while ``vin_tready`` may
+still be high. The testbench therefore offers the first beat after a reset
+once it has seen ``vin_tready`` low, which for a reset of three cycles or
+more is already the first cycle after the pin rises.
+
+The generator also checks its own stimulus. Over all runs, every class must
+give the lowest score of its kind for some pixel in frame, and every
+register index in use must appear in ``tdata[29:24]`` of some pixel in
+frame, so that a pixel taken for a configuration beat would show.
 
 Case files
 ----------
@@ -62,38 +112,53 @@ Every file is text with one hexadecimal value a line, read by ``$readmemh``.
 ``ctrl.hex``
   32-bit control words, by position:
 
+  =======  ==================================================================
+  word     meaning
+  =======  ==================================================================
+  0        format, 2
+  1        number of stimulus beats
+  2        number of expected beats
+  3        output back-pressure: chance per cycle of ``vout_tready`` low, in
+           256ths (0 = always ready)
+  4        input starvation: chance per cycle of ``vin_tvalid`` low, in 256ths
+  5        random seed
+  6        ``vout_tready`` low for this many cycles after each output beat
+           with ``tlast`` whose line is the last of a frame (0 = never)
+  7, 8     read error region, byte addresses ``[lo, hi)``, answered ``SLVERR``
+  9, 10    write error region, byte addresses ``[lo, hi)``
+  11       memory latency in fabric cycles (64)
+  12       1 to interleave read data of IDs 0 and 1 beat by beat
+  13       1 to print ``FIGURE pixels_per_cycle``
+  14       frames checked for the exact hit latency, one bit a frame of the
+           frame table
+  15       frames checked for the miss bound, likewise
+  16       number of resets ``R``, at most 4
+  17-36    reset table, five words a reset (unused words FFFFFFFF)
+  37       number of frames ``F``
+  38+      frame table, four words a frame
+  =======  ==================================================================
+
+  A reset falls when its stimulus beat is next to be offered. Its five words
+  are:
+
   ======  ===================================================================
   word    meaning
   ======  ===================================================================
-  0       format, 1
-  1       number of stimulus beats
-  2       number of expected beats
-  3       output back-pressure: chance per cycle of ``vout_tready`` low, in
-          256ths (0 = always ready)
-  4       input starvation: chance per cycle of ``vin_tvalid`` low, in 256ths
-  5       random seed
-  6       ``vout_tready`` low for this many cycles after each output beat
-          with ``tlast`` whose line is the last of a frame (0 = never)
-  7       core reset: stimulus index at which ``rst_core_n`` falls, when
-          that beat is next to be offered (FFFFFFFF = none)
-  8       core reset length in core cycles
-  9       stimulus index at which the stream resumes after the core reset
-  10      fabric reset: stimulus index at which ``rst_fabric_n`` falls
-          (FFFFFFFF = none)
-  11      fabric reset length in fabric cycles
-  12      expected index at which comparison resumes after a reset. Output
-          beats from the reset to the first start of frame after it are not
-          compared, and that start of frame is compared with this index
-  13, 14  read error region, byte addresses ``[lo, hi)``, answered ``SLVERR``
-  15, 16  write error region, byte addresses ``[lo, hi)``
-  17      memory latency in fabric cycles (64)
-  18      1 to interleave read data of IDs 0 and 1 beat by beat
-  19      1 to print ``FIGURE pixels_per_cycle``
-  20      number of frames ``F`` in the frame table
-  21+     frame table, two words a frame: the stimulus index of the frame's
-          first beat (its first configuration beat) and the expected index
-          of its last output beat
+  0       0 for ``rst_core_n``, 1 for ``rst_fabric_n``
+  1       stimulus index at which it falls
+  2       length in cycles of its own clock
+  3       core reset: stimulus index at which the stream resumes. Fabric
+          reset: delay in core cycles before the pin falls
+  4       expected index at which comparison resumes. Output beats from the
+          reset to the first start of frame after it are not compared, and
+          that start of frame is compared with this index
   ======  ===================================================================
+
+  A frame's four words are the stimulus index of its first beat (its first
+  configuration beat), the expected indices of its first and last output
+  beats, and the number of tile fetches from the acceptance of its first
+  beat to the output of its last (FFFFFFFF = not checked). A frame cut by a
+  reset is left out.
 
 A frame's rate is its number of output beats divided by the core cycles from
 the acceptance of its first stimulus beat to the output of its last beat.
