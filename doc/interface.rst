@@ -214,4 +214,15 @@ fill request and history read request in one cycle    Order free. The master alt
 Measured figures
 ----------------
 
-To be filled in from the RTL and its testbench.
+==================  =========  ==============================================================
+figure              value      source
+==================  =========  ==============================================================
+``LATENCY``         23 cycles  the RTL's stage count (input register, four-entry input
+                               buffer, F0 to F10, B1 to B9, output buffer, skid and port
+                               registers), and the testbench's shortest input-to-output
+                               delay
+==================  =========  ==============================================================
+
+After a core reset ends, ``vin_tready`` rises two cycles after the
+synchronized reset. Pixels that arrive before the first start of frame
+after a reset are out of frame and pass unchanged.

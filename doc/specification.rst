@@ -139,6 +139,10 @@ start-of-frame pixel is accepted in the next cycle. The tail of the old
 frame never sees new values, whichever stage reads them. The drain costs
 about the pipeline depth, about 20 cycles, per frame.
 
+A configuration beat in the middle of a line does not move ``x``. Frame
+width and height are clamped to 768 and 2048 when the shadow register is
+written, and ``KEY_ENABLE`` bits of classes at or above ``K`` are ignored.
+
 Register reset values are all zero. With zero registers every pixel is out
 of frame (width 0), so video passes unchanged.
 
@@ -170,8 +174,9 @@ Reciprocal
    ``r0 = SEED[k] = floor(2^16 * 128 / (128 + k + 0.5) + 0.5)``, a 16-bit
    value from 65281 (k = 0) down to 32832 (k = 127).
 5. One Newton step. ``t = m * r0`` (32 bits), ``err = 2^31 - t`` (signed),
-   ``r1 = r0 + ((r0 * err + 2^30) >> 31)``. ``r1`` has 17 bits and
-   approximates ``2^31 / m``.
+   ``r1 = r0 + ((r0 * err + 2^30) >> 31)``. ``r1`` approximates
+   ``2^31 / m``. Over every mantissa it lies in [2^15, 2^16 - 1] and
+   ``err`` within 2^23 of zero, so 16 and 24 bits hold them.
 
 Quotient
 ~~~~~~~~
@@ -247,13 +252,17 @@ Generation and preload
 
 The texture descriptor is ``TEX_BASE`` and ``TEX_SIZE``. At a frame swap
 whose descriptor differs from the active one, every set is invalidated and
-the 3-bit generation number advances. The beats of a fill whose generation
+the generation advances. Each outstanding fill carries a flag that says
+its generation is current, and the flag is cleared whenever every set is
+invalidated, which behaves like an unbounded generation number that cannot
+wrap while a fill is outstanding. The beats of a fill whose generation
 is no longer current are discarded, and its set is left as it is, so a
 burst of an old texture never writes a bank or marks a set valid after a
 descriptor change. Tags persist across frames while the descriptor does not
 change.
 
-After such a swap, the cache preloads the tiles of the first 8 x 4 window,
+After such a swap, and after the first swap that follows a fabric reset,
+the cache preloads the tiles of the first 8 x 4 window,
 ``ty`` 0 to 3 and ``tx`` 0 to 7, in that order (``tx`` fastest), skipping
 tiles outside the texture. Demand fills go ahead of the preload. Without a
 preload a cold frame would spend about 32 x 130 cycles in misses.
@@ -499,7 +508,11 @@ history-off flag is set. The fabric side completes every AXI transaction
 already issued, discards its data, and issues nothing new until the core
 has left reset. The first pixel or configuration beat offered in the first
 cycle after the reset ends is accepted once ``vin_tready`` rises, which is
-two cycles after the synchronized reset ends.
+two cycles after the synchronized reset ends. A pulse on the pin of one
+or two cycles may take effect only after the pin has risen again, because
+the synchronizer samples it late. A beat offered in that window, while
+``vin_tready`` is still high, is accepted and then lost in the reset, so the
+host waits for ``vin_tready`` to fall before it counts a reset as seen.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -537,6 +550,16 @@ AXI read error on history              The line's history reads as zero.
 AXI write error on history             The next frame runs without history.
 =====================================  ===============================================================
 
+A frame is complete when a ``tlast`` has been seen on line
+``FRAME_HEIGHT - 1`` before the next start of frame. Lines past the height
+do not matter, and a frame with a height or width of zero never completes.
+A start of frame in the middle of a line closes that line with the pixels
+received so far, and the frame is then incomplete. A history read error on
+any beat of a line's burst makes the whole line read as zero. History is
+whatever DRAM holds at the new frame's ``MATTE_BASE``, which is the previous
+frame's matte only when the base has not moved. After a fabric reset in
+the middle of a frame, that frame uses no history from the reset on.
+
 Every output beat corresponds to one input pixel beat, with the same
 ``tuser[0]`` and ``tlast``, so the output framing always equals the input
 framing, whatever the stream's faults.
@@ -553,7 +576,13 @@ result and the chosen ``K`` are recorded in the section Measured size.
 Measured size
 ~~~~~~~~~~~~~
 
-To be filled in from the first synthesis.
+The first synthesis of the whole block (Yosys with ABC's area script,
+ASAP7 LVT at the slow corner, before scan) counted 74,352 cells at ``K`` = 8,
+about 4,100 of them for each class scorer. Every step of ``K`` therefore
+moves the count by about 4,100 cells, and ``K`` = 4 (about 58,000 cells)
+comes nearest the planned 50,000. ``K`` is set to 4. The planned size of the
+block is corrected to the count of the flow's synthesis at ``K`` = 4, which
+the section Synthesis of the README records with its run.
 
 Floorplan
 ---------
@@ -637,7 +666,8 @@ module                     contents
 =========================  ===============================================================
 
 The macro instances are named ``u_bank0`` to ``u_bank3`` (bank index equals
-texel parity) inside ``vie_gather_filter``, ``u_lbuf_in0``, ``u_lbuf_in1``
+texel parity) inside ``vie_gather_filter``, which sits in ``vie_gather`` as
+``u_filter``, ``u_lbuf_in0``, ``u_lbuf_in1``
 inside ``vie_line_fifo_in`` and ``u_lbuf_out0``, ``u_lbuf_out1`` inside
 ``vie_line_fifo_out``. The flow finds them by master and by these names.
 
