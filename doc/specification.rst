@@ -616,7 +616,8 @@ Power grid and clocks
 ---------------------
 
 The grid uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose
-M9 straps are the block's supply pins. Signals stay on M2 to M7. The static
+M9 straps are the block's supply pins. Because M6 and M8 both run east to
+west, sparse M7 straps (about 8% of the M7 tracks) join them. Signals stay on M2 to M7. The static
 drop limit is 3% per rail, judged with feed points on M9 at a stated pitch.
 
 The clock trees are built with LVT buffers and the clock wire is estimated

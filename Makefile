@@ -1,0 +1,90 @@
+# dinuba_vie build
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 has no scan twin. Synthesis maps to LVT alone, and timing repair
+# brings in SLVT where a path needs it.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) *_ASAP7_75t_SL
+
+WORK_HOME = $(abspath $(BUILD))
+RESULTS = $(WORK_HOME)/results/asap7/dinuba_vie/base
+STAMPS = $(WORK_HOME)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(WORK_HOME) \
+	RTL_FILES="$(abspath $(RTL_FILES))"
+
+# Stage inputs
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/constraints/func.sdc flow/scripts/scan_swap.tcl
+FLOORPLAN_INPUTS = flow/config.mk $(addprefix flow/scripts/,outline.tcl pins.tcl macros.tcl pdn.tcl)
+PLACE_INPUTS = flow/config.mk flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/place_timing.tcl
+
+# A stage runs again when the content of its inputs or of the stage before
+# it changes, never on file dates alone, because build/ is restored with new
+# dates. $(1) stage, $(2) inputs, $(3) stage before, $(4) result, $(5) ORFS
+# steps, $(6) cells not to use
+define stage
+	@hash=$$( { cat $(2); echo '$(6) $(RTL_FILES)'; $(if $(3),cat $(STAMPS)/$(3).sha;) } | sha256sum | cut -c1-64 ); \
+	if [ -f $(RESULTS)/$(4) ] && [ "$$(cat $(STAMPS)/$(1).sha 2>/dev/null)" = "$$hash" ]; then \
+		echo "$(1) is up to date"; \
+	else \
+		rm -f $(STAMPS)/$(1).sha && \
+		$(ORFS) DONT_USE_CELLS='$(6)' $(5) && \
+		mkdir -p $(STAMPS) && echo $$hash > $(STAMPS)/$(1).sha; \
+	fi
+endef
+
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-broken clean
+
+all: place check-floorplan
+
+synth:
+	@test -n "$(RTL_FILES)" || { echo "No RTL in rtl/"; exit 1; }
+	$(call stage,synth,$(SYNTH_INPUTS),,1_synth.odb,do-yosys-canonicalize do-yosys do-scan_swap do-1_synth,$(SYNTH_DONT_USE_CELLS))
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),synth,2_floorplan.odb,do-floorplan,$(DONT_USE_CELLS))
+
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS),floorplan,3_place.odb,do-place,$(DONT_USE_CELLS))
+
+# Floorplan and scan targets on the placed design
+CHECK = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: place
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
+		CHECK_CONFIG=flow/config.mk $(CHECK)
+
+# The same check on a copy with a turned bank, a pin on the wrong edge, a
+# chain that ends on a synchronizer and a routing layer too high. It must fail.
+BROKEN = $(WORK_HOME)/broken
+
+check-floorplan-broken: place
+	mkdir -p $(BROKEN)
+	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' flow/config.mk > $(BROKEN)/config.mk
+	BREAK_IN=$(RESULTS)/3_place.odb BREAK_OUT=$(BROKEN)/3_place.odb \
+		openroad -no_init -no_splash -exit scripts/break_floorplan.tcl
+	! CHECK_ODB=$(BROKEN)/3_place.odb CHECK_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
+		CHECK_CONFIG=$(BROKEN)/config.mk $(CHECK)
+	@echo "The check failed on the broken copy, as it must"
+
+# Picture of the placed design
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+
+picture: place
+	echo "read_db $(RESULTS)/3_place.odb; write_def $(RESULTS)/3_place.def" | openroad -no_init -no_splash -exit
+	klayout -b -r flow/scripts/layout_picture.py -rd design=$(RESULTS)/3_place.def \
+		-rd lefs="$(PICTURE_LEFS)" -rd out=$(WORK_HOME)/3_place.png 2>&1 | grep -v "No mapping for layer" || true
+	@test -s $(WORK_HOME)/3_place.png
+
+clean:
+	rm -rf $(WORK_HOME)

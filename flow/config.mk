@@ -1,0 +1,59 @@
+# ORFS settings for dinuba_vie on ASAP7
+
+export DESIGN_NAME = dinuba_vie
+export DESIGN_NICKNAME = dinuba_vie
+export PLATFORM = asap7
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Run-to-run repeatability needs a fixed thread count.
+export NUM_CORES ?= 8
+export SKIP_REPORT_METRICS = 1
+
+# Libraries and macros
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MACROS = fakeram_256x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ABC_AREA = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# Every flop becomes a scan flop before the netlist and its constraints are
+# read into the database.
+.PHONY: do-scan_swap
+do-scan_swap:
+	$(OPENROAD_CMD) -no_splash $(FLOW_DIR)/scripts/scan_swap.tcl 2>&1 | tee $(LOG_DIR)/1_3_scan_swap.log
+
+# Floorplan
+export UTILIZATION_TARGET = 0.56
+export OUTLINE_ASPECT = 1.3
+export CORE_MARGIN_UM = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+
+# Timing repair, in ps
+export HOLD_SLACK_MARGIN = 10
