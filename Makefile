@@ -41,7 +41,8 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-broken clean
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-broken clean \
+	cases model-check function early elaborate-k12 ci
 
 all: place check-floorplan
 
@@ -85,6 +86,30 @@ picture: place
 	klayout -b -r flow/scripts/layout_picture.py -rd design=$(RESULTS)/3_place.def \
 		-rd lefs="$(PICTURE_LEFS)" -rd out=$(WORK_HOME)/3_place.png 2>&1 | grep -v "No mapping for layer" || true
 	@test -s $(WORK_HOME)/3_place.png
+
+# Verification
+SIGNOFF_CONFIG = signoff/dinuba_vie.toml
+SIGNOFF_OUT = build/signoff_runs
+JOBS ?= 8
+
+cases:
+	python3 model/gen_cases.py
+
+model-check:
+	python3 model/test_model.py
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/function
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(JOBS) --out $(SIGNOFF_OUT)/early
+
+elaborate-k12:
+	scripts/elaborate_k.sh 12 build/k12
+
+# Everything that CI runs, with a count of passed and failed steps
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(WORK_HOME)
