@@ -687,12 +687,18 @@ F9       footprint, tile coordinates, sets
 F10      tag check. Hit or miss registered, bank addresses in flops. A
          missing pixel waits here
 B1       bank read and history read (macro outputs valid)
-B2       bank and history read data registered next to the macros
-B3       lane select, outside and transparent masking, history lane
-B4       horizontal lerp, temporal blend
-B5       vertical lerp, registered texel, matte to the packer
-B6-B8    composite
-B9       output buffer write
+B2       bank lane select, footprint order, outside and transparent
+         masking, and history read data, registered next to the macros
+B3       horizontal lerp differences and products, history lane
+B4       horizontal lerp sums and vertical difference, temporal blend
+B5       vertical lerp, registered texel, matte to the packer,
+         visibility
+B6       conversion products, opacity product
+B7       conversion sums, remaining video weight
+B8       graphic clamp, video products
+B9       graphic products
+B10      mix sum, rounding and clamp, registered
+B11      output buffer write
 =======  ===================================================================
 
 The smoothing recursion sits in the front after the key, so that it only
