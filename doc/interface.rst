@@ -217,8 +217,8 @@ Measured figures
 ==================  =========  ==============================================================
 figure              value      source
 ==================  =========  ==============================================================
-``LATENCY``         25 cycles  the RTL's stage count (input register, four-entry input
-                               buffer, F0 to F10, B1 to B11, output buffer, skid and port
+``LATENCY``         28 cycles  the RTL's stage count (input register, four-entry input
+                               buffer, F0 to F13, B1 to B11, output buffer, skid and port
                                registers), and the testbench's shortest input-to-output
                                delay
 ==================  =========  ==============================================================

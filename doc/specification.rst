@@ -682,10 +682,10 @@ back stages advance every cycle.
 stage    work
 =======  ===================================================================
 F0       input register: pixel, position, flags, in-frame bit
-F1-F8    warp (8 stages) in parallel with key scoring and the video delay
-F9       footprint, tile coordinates, sets
-F10      tag check. Hit or miss registered, bank addresses in flops. A
-         missing pixel waits here
+F1-F11   warp in parallel with key scoring and the video delay
+F12      footprint, tile coordinates, sets, new smoothing sample term
+F13      tag check. Hit or miss registered, bank addresses in flops. A
+         missing pixel waits here. Smoothing recursion
 B1       bank read and history read (macro outputs valid)
 B2       bank lane select, footprint order, outside and transparent
          masking, and history read data, registered next to the macros
@@ -703,5 +703,33 @@ B11      output buffer write
 
 The smoothing recursion sits in the front after the key, so that it only
 updates when a pixel moves. The history blend sits in the back, which never
-holds for memory, and the front checks at F10 that the line's history is
+holds for memory, and the front checks at F13 that the line's history is
 present.
+
+The warp and the key have the same number of stages, so that alpha and the
+texture coordinate reach F11 together. Every product is formed as slices in
+one stage and summed in the next, which keeps each stage to about one short
+adder tree:
+
+=======  ======================================  ======================================
+stage    warp                                    key
+=======  ======================================  ======================================
+F1       step Nu, Nv and Dn                      channel distances
+F2       leading one of Dn                       rounded squares
+F3       normalize, seed lookup, numerator fit   weight products, in two halves
+F4       m r0, one slice per seed nibble         two partial sums of the score
+F5       Newton error                            score, sorted by the class flag
+F6       r0 err, one slice per error nibble      lowest score of each pair
+F7       correction, in two halves               lowest score of each group of four
+F8       refined reciprocal r1                   lowest scores overall
+F9       quotients, one slice per nibble of r1   difference, saturated
+F10      quotients, in two byte halves of r1     gain products, in two halves
+F11      rounding, range check, u and v          rounding, offset, clamp, alpha
+=======  ======================================  ======================================
+
+Both units keep their own copies of the per-frame registers on their long
+paths (the homography, the class weights, bias, flag and enable, the gain
+and the offset). A copy loads at every advancing edge, one edge behind the
+active register. The first pixel of a frame enters F0 at an advancing edge
+after the swap and uses a copy one edge later at the earliest, so it always
+sees the new values.

@@ -82,7 +82,7 @@ bound, the delay beyond that rule must stay within 300 cycles, and at least
 one miss must be seen. The generator asserts that every miss there needs a
 single tile and comes at least 16 pixels after the one before. Both checks
 need a run without resets and without output back-pressure. The hit latency
-is 23 cycles.
+is 28 cycles.
 
 A short reset takes effect after its pin has risen, while ``vin_tready`` may
 still be high. The testbench therefore offers the first beat after a reset
