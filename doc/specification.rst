@@ -580,9 +580,15 @@ The first synthesis of the whole block (Yosys with ABC's area script,
 ASAP7 LVT at the slow corner, before scan) counted 74,352 cells at ``K`` = 8,
 about 4,100 of them for each class scorer. Every step of ``K`` therefore
 moves the count by about 4,100 cells, and ``K`` = 4 (about 58,000 cells)
-comes nearest the planned 50,000. ``K`` is set to 4. The planned size of the
-block is corrected to the count of the flow's synthesis at ``K`` = 4, which
-the section Synthesis of the README records with its run.
+comes nearest the planned 50,000. ``K`` is set to 4.
+
+The flow's own synthesis (ORFS, LVT only, timing-driven mapping) counts more
+cells than the area script. At ``K`` = 4 it gave 72,574 cells for the first
+complete RTL and 78,306 once the front and back were cut into more stages
+for 1.0 GHz, about 74,600 of them after placement without taps. The planned
+size of the block is therefore corrected from 50,000 to about 75,000 cells,
+10,400 um2 of standard cells, and the outline follows from that figure at
+56% utilization (about 182.6 x 142.6 um).
 
 Floorplan
 ---------

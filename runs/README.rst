@@ -11,6 +11,7 @@ run                 commit    stage       WNS (ps)   TNS (ps)    hold  overflow 
 ==================  ========  ==========  =========  ==========  ====  ========  =====  =========  ==========================
 first RTL           8748f4a   placement   -234.0     -74,097     n/a   n/a       n/a    9,840      place_first_rtl.rst
 back pipelined      c9c1afd   placement   -33.2      -185        n/a   n/a       n/a    9,674      place_back_repair.rst
+front pipelined     a809642   placement   +11.5      0           n/a   n/a       n/a    10,415     place_front_pipelined.rst
 ==================  ========  ==========  =========  ==========  ====  ========  =====  =========  ==========================
 
 Area is the standard-cell area without taps and macros.
