@@ -160,4 +160,6 @@ Second review
        reset and kept power-up values, which could hang the first frame.
      - Each functional clock gate's enable includes the domain's
        synchronized reset.
-     - ``core_reset``, and the bench from random initial state
+     - ``core_reset``, which resumes after a long core reset with a packet
+       that leaves registers at their reset value, and the sign-off
+       gate-level runs from random starts (not yet run)
