@@ -37,7 +37,8 @@ run                what it shows
                    in its first cycle (review R4, core reset and history)
 ``fabric_reset``   ``rst_fabric_n`` for 40 cycles during the preload with fills,
                    history reads and write-backs in flight, and pulses of one and
-                   three cycles in later frames (review R4, R5, R12)
+                   three cycles in later frames. The one-cycle pulse falls at the
+                   clock phase at which the core sees it last (review R4, R5, R12)
 ``texchange``      a 32 x 32 frame ending with fills outstanding, then a texture
                    change (review R5, generation numbers)
 ``short_lines``    all-hit frames 64 pixels wide with history, which report their rate
@@ -148,7 +149,10 @@ Every file is text with one hexadecimal value a line, read by ``$readmemh``.
   1       stimulus index at which it falls
   2       length in cycles of its own clock
   3       core reset: stimulus index at which the stream resumes. Fabric
-          reset: delay in core cycles before the pin falls
+          reset: delay in core cycles before the pin falls, counted from the
+          next core cycle that is a multiple of five. The two clocks repeat
+          their pattern every five core cycles, so the delay also sets the
+          phase of the pin against the core clock
   4       expected index at which comparison resumes. Output beats from the
           reset to the first start of frame after it are not compared, and
           that start of frame is compared with this index
