@@ -172,3 +172,43 @@ Review findings
 
 The review table in the design review document names the run that covers
 each finding.
+
+Mutants
+-------
+
+With the default draw the benches catch 26 of 30 mutants over all modules
+and 16 of 20 in control logic (commit 3e92bdc). The four survivors of the
+first group were worked through by hand, and none of them was seen to
+change an output:
+
+* The read enable of the second incoming line buffer held high only reloads
+  that buffer's output register. The history word is taken exactly two
+  cycles after a read that the pipeline asked for, so it is always that
+  read's data.
+* Bit 0 of the temporal blend's sum held at zero never changes
+  ``(x + 8) >> 4``, because that would need ``x + 9`` to be a multiple of 16
+  while bit 0 of ``x`` is set, which makes ``x + 9`` odd. The prover timed
+  out on it.
+* The column counter's reset value only reaches pixels before the first
+  start of frame, which are out of frame, and the start of frame sets the
+  counter itself.
+* The overflow flag of the outgoing line FIFO would need the FIFO to fill
+  while the memory holds off writes for a whole line, since a line is let in
+  only with at most 120 of 256 words in use. The bench's memory never holds
+  off writes, so no run reaches it. This is an argument, not a proof.
+
+Four survivors of the control group (the blend's pending flag, a warp
+register's reset, the AXI master's turn flag and the writer's last-beat
+register) were not worked through, because the control bar is met without
+them. The AXI master's turn flag changes only the order of read requests,
+which the port shows one at a time.
+
+Known weaknesses
+----------------
+
+* A texture that covers the whole view preloads only in bank cycles that
+  the pipeline leaves free. In an early layout of ``edges`` the 32-tile
+  preload ran past the end of a 6,144-pixel frame. Such frames still
+  complete through demand fills, but their rate is not measured.
+* The one-cycle fabric reset pulse catches the lost reset echo only at one
+  of the four phases of the two clocks, so the bench fixes that phase.
