@@ -22,9 +22,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_FILES="$(abspath $(RTL_FILES))"
 
 # Stage inputs
-SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/constraints/func.sdc flow/scripts/scan_swap.tcl
-FLOORPLAN_INPUTS = flow/config.mk $(addprefix flow/scripts/,outline.tcl pins.tcl macros.tcl pdn.tcl)
-PLACE_INPUTS = flow/config.mk flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/place_timing.tcl
+# The stages up to placement hash flow/config.mk without its clock tree and
+# routing settings at the end, so that changing those leaves the placed
+# design in place.
+PLACE_CONFIG = <(sed -e '/^\# Clock tree/,$$d' flow/config.mk | sed -e '$${/^$$/d}')
+SYNTH_INPUTS = $(RTL_FILES) $(PLACE_CONFIG) flow/constraints/func.sdc flow/scripts/scan_swap.tcl
+FLOORPLAN_INPUTS = $(PLACE_CONFIG) $(addprefix flow/scripts/,outline.tcl pins.tcl macros.tcl pdn.tcl)
+PLACE_INPUTS = $(PLACE_CONFIG) flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/place_timing.tcl
+CTS_INPUTS = flow/config.mk flow/constraints/func.sdc $(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl clock_timing.tcl)
+GRT_INPUTS = flow/config.mk $(addprefix flow/scripts/,route_layers.tcl route_report.tcl clock_timing.tcl)
 
 # A stage runs again when the content of its inputs or of the stage before
 # it changes, never on file dates alone, because build/ is restored with new
@@ -41,8 +47,8 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-broken clean \
-	cases model-check function early elaborate-k12 ci
+.PHONY: all synth floorplan place cts grt picture check-floorplan check-floorplan-broken clean \
+	cases model-check function early elaborate-k12 ir-estimate ci
 
 all: place check-floorplan
 
@@ -55,6 +61,12 @@ floorplan: synth
 
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),floorplan,3_place.odb,do-place,$(DONT_USE_CELLS))
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),place,4_cts.odb,do-cts,$(DONT_USE_CELLS))
+
+grt: cts
+	$(call stage,grt,$(GRT_INPUTS),cts,5_1_grt.odb,do-grt,$(DONT_USE_CELLS))
 
 # Floorplan and scan targets on the placed design
 CHECK = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -103,6 +115,16 @@ function:
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(JOBS) --out $(SIGNOFF_OUT)/early
+
+# Static drop of the placed grid with M9 bumps every 50 um, an estimate
+# until the sign-off drop check runs on the routed design
+IR_PITCH ?= 50
+
+ir-estimate: place
+	mkdir -p $(WORK_HOME)/ir
+	IR_ODB=$(RESULTS)/3_place.odb IR_SDC=$(RESULTS)/3_place.sdc IR_PITCH=$(IR_PITCH) \
+		IR_REPORT=$(WORK_HOME)/ir/ir.txt openroad -no_init -no_splash -threads 4 -exit \
+		flow/scripts/ir_estimate.tcl | tee $(WORK_HOME)/ir/ir.log | grep -A9 "IR report"
 
 elaborate-k12:
 	scripts/elaborate_k.sh 12 build/k12

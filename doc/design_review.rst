@@ -97,7 +97,8 @@ First review
        the processor's own drop.
      - The drop is judged with feed points on M9 at a stated pitch, and the
        integration notes give the block's figure.
-     - The sign-off drop check with those feed points (not yet run)
+     - ``make ir-estimate`` on the placed grid with bumps every 50 um
+       (1.63% on VDD), and the sign-off drop check (not yet run)
    * - R11
      - minor
      - A Gray pointer bit bounded at 1.0 ns could arrive after the next

@@ -15,3 +15,6 @@ front pipelined     a809642   placement   +11.5      0           n/a   n/a      
 ==================  ========  ==========  =========  ==========  ====  ========  =====  =========  ==========================
 
 Area is the standard-cell area without taps and macros.
+
+The static drop of the placed grid of a809642 is estimated in
+ir_estimate_place.rst (1.63% on VDD, 1.36% on VSS, bumps every 50 um).
