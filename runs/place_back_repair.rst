@@ -28,17 +28,17 @@ and the report after legalization::
     clk_fabric  WNS      0.0 ps  TNS        0.0 ps  0 failing endpoints
     path delay  WNS      0.0 ps  TNS        0.0 ps  0 failing endpoints
 
-================================  ===============  ===============
-figure                            first placement  this run
-================================  ===============  ===============
-clk_core WNS                      -234.0 ps        -33.2 ps
-clk_core TNS                      -74,097 ps       -185 ps
-failing endpoints                 867              14
-bounded crossings WNS             -9.8 ps          met (+0.6 ps)
-cells (placed, without taps)      75,230           72,107
-SLVT share                        0%               2.5%
-utilization (cells, taps, macros) 57.5%            57.0%
-================================  ===============  ===============
+=======================================  ===============  ===============
+figure                                   first placement  this run
+=======================================  ===============  ===============
+clk_core WNS                             -234.0 ps        -33.2 ps
+clk_core TNS                             -74,097 ps       -185 ps
+failing endpoints                        867              14
+bounded crossings WNS                    -9.8 ps          met (+0.6 ps)
+cells (placed, without taps)             75,230           72,107
+SLVT share                               0%               2.5%
+utilization (cells, taps, macros)        57.5%            57.0%
+=======================================  ===============  ===============
 
 Cells, SLVT share and utilization come from ``scripts/placed_figures.tcl``.
 

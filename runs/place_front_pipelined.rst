@@ -29,19 +29,39 @@ with the worst path of each group at::
     clk_core     +11.53 ps  u_gather.u_tags.request_q[3] to fill_req_addr[23]
     clk_fabric  +155.57 ps  m_axi_wready to u_axi_master.m_axi_wdata[24]
 
-=================================  ===============  ===============
-figure                             c9c1afd          this run
-=================================  ===============  ===============
-clk_core worst slack               -33.2 ps         +11.5 ps
-failing endpoints before repair    353              0
-cells after synthesis              72,574 (8748f4a) 78,306
-cells placed (no taps)             72,107           74,598
-standard-cell area                 9,674 um2        10,415 um2
-SLVT share                         2.5%             0%
-core                               177.4 x 136.1    182.6 x 142.6 um
-utilization at the floorplan       56.06%           56.00%
-utilization placed                 57.0%            55.5%
-=================================  ===============  ===============
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c9c1afd
+     - this run
+   * - clk_core worst slack
+     - -33.2 ps
+     - +11.5 ps
+   * - failing endpoints before repair
+     - 353
+     - 0
+   * - cells after synthesis
+     - 72,574 (at 8748f4a)
+     - 78,306
+   * - cells placed (no taps)
+     - 72,107
+     - 74,598
+   * - standard-cell area
+     - 9,674 um2
+     - 10,415 um2
+   * - SLVT share
+     - 2.5%
+     - 0%
+   * - core
+     - 177.4 x 136.1 um
+     - 182.6 x 142.6 um
+   * - utilization at the floorplan
+     - 56.06%
+     - 56.00%
+   * - utilization placed
+     - 57.0%
+     - 55.5%
 
 The floorplan and scan check passed all 82 of its checks (eight chains of
 1,457 or 1,458 flops on clk_core and 695 or 696 on clk_fabric, 10,137 scan
