@@ -48,7 +48,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan place cts grt picture check-floorplan check-floorplan-broken clean \
-	cases model-check function early elaborate-k12 ir-estimate ci
+	cases model-check function early elaborate-k12 ir-estimate ci xcheck xcheck-broken
 
 all: place check-floorplan
 
@@ -128,6 +128,24 @@ ir-estimate: place
 
 elaborate-k12:
 	scripts/elaborate_k.sh 12 build/k12
+
+# Four-state check: no control output unknown after reset
+xcheck:
+	scripts/xcheck.sh rtl build/xcheck/main
+
+# The same check on a copy whose read address valid has lost its reset. It
+# must fail on that output.
+XCHECK_BROKEN = build/xcheck/broken
+
+xcheck-broken:
+	rm -rf $(XCHECK_BROKEN)_rtl
+	mkdir -p $(XCHECK_BROKEN)_rtl
+	cp rtl/*.sv $(XCHECK_BROKEN)_rtl/
+	sed -i '0,/arvalid_q   <= 1.b0;/{//d}' $(XCHECK_BROKEN)_rtl/vie_axi_master.sv
+	! cmp -s rtl/vie_axi_master.sv $(XCHECK_BROKEN)_rtl/vie_axi_master.sv
+	status=0; scripts/xcheck.sh $(XCHECK_BROKEN)_rtl $(XCHECK_BROKEN) || status=$$?; test $$status -eq 1
+	grep -q "^XCHECK unknown m_axi_arvalid in" $(XCHECK_BROKEN)/sim.log
+	@echo "The check found the unknown m_axi_arvalid of the broken copy, as it must"
 
 # Everything that CI runs, with a count of passed and failed steps
 ci:

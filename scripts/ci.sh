@@ -34,6 +34,8 @@ signoff_step() {
 step model-check make --no-print-directory model-check
 step function signoff_step build/ci/function.out make --no-print-directory function
 step elaborate-k12 make --no-print-directory elaborate-k12
+step xcheck make --no-print-directory xcheck
+step xcheck-broken make --no-print-directory xcheck-broken
 step place make --no-print-directory place
 step early signoff_step build/ci/early.out make --no-print-directory early
 step check-floorplan make --no-print-directory check-floorplan
