@@ -177,7 +177,7 @@ Mutants
 -------
 
 With the default draw the benches catch 26 of 30 mutants over all modules
-and 16 of 20 in control logic (commit 3e92bdc). The four survivors of the
+and 16 of 20 in control logic (commits 3e92bdc and dc1887c). The four survivors of the
 first group were worked through by hand, and none of them was seen to
 change an output:
 
