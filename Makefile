@@ -29,8 +29,9 @@ PLACE_CONFIG = <(sed -e '/^\# Clock tree/,$$d' flow/config.mk | sed -e '$${/^$$/
 SYNTH_INPUTS = $(RTL_FILES) $(PLACE_CONFIG) flow/constraints/func.sdc flow/scripts/scan_swap.tcl
 FLOORPLAN_INPUTS = $(PLACE_CONFIG) $(addprefix flow/scripts/,outline.tcl pins.tcl macros.tcl pdn.tcl)
 PLACE_INPUTS = $(PLACE_CONFIG) flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/place_timing.tcl
-CTS_INPUTS = flow/config.mk flow/constraints/func.sdc $(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl clock_timing.tcl)
-GRT_INPUTS = flow/config.mk $(addprefix flow/scripts/,route_layers.tcl route_report.tcl clock_timing.tcl)
+CTS_INPUTS = flow/config.mk flow/constraints/func.sdc \
+	$(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl clock_gates.tcl clock_timing.tcl)
+GRT_INPUTS = flow/config.mk $(addprefix flow/scripts/,route_layers.tcl route_report.tcl clock_gates.tcl clock_timing.tcl)
 
 # A stage runs again when the content of its inputs or of the stage before
 # it changes, never on file dates alone, because build/ is restored with new

@@ -57,3 +57,21 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 
 # Timing repair, in ps
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# The tree builder's own argument list replaces the flow's, so sink
+# clustering and clock net repair are named again. LVT buffers only.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+
+# Repair runs in the hook, once the port delays follow the built tree. The
+# flow clears SDC_FILE before this stage, so the hook reads the path from
+# a variable of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_report.tcl

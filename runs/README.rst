@@ -2,9 +2,9 @@ Runs
 ====
 
 One row a run, newest last. WNS and TNS are setup at the slow corner for
-clk_core (clk_fabric met in every run), with ideal clocks and placement
-parasitics. Hold, overflow and DRC need the clock tree and routing, which
-no run has reached yet.
+clk_core, with ideal clocks and placement parasitics up to placement, and
+with the built tree after it. Hold is the worst clk_core hold slack at the
+fast corner. DRC needs detailed routing, which no run has reached yet.
 
 ==================  ========  ==========  =========  ==========  ====  ========  =====  =========  ==========================
 run                 commit    stage       WNS (ps)   TNS (ps)    hold  overflow  DRC    area um2   record
@@ -12,6 +12,12 @@ run                 commit    stage       WNS (ps)   TNS (ps)    hold  overflow 
 first RTL           8748f4a   placement   -234.0     -74,097     n/a   n/a       n/a    9,840      place_first_rtl.rst
 back pipelined      c9c1afd   placement   -33.2      -185        n/a   n/a       n/a    9,674      place_back_repair.rst
 front pipelined     a809642   placement   +11.5      0           n/a   n/a       n/a    10,415     place_front_pipelined.rst
+first tree          a809642   tree        -38.2      -638        +4.6  n/a       n/a    n/a        cts_first_tree.rst
+macro leaves        a809642   tree        +1.0       0           +7.5  n/a       n/a    11,162     grt_first_route.rst
+macro leaves        a809642   global      -1.5       -4          +9.8  0         n/a    11,194     grt_first_route.rst
+macro buffers       a809642   tree        +1.0       0           +7.5  n/a       n/a    11,127     cts_balanced_gates.rst
+gates balanced      a809642   tree        +1.0       0           +7.2  n/a       n/a    11,098     cts_balanced_gates.rst
+gates balanced      a809642   global      -1.6       -5          +9.8  0         n/a    11,126     cts_balanced_gates.rst
 ==================  ========  ==========  =========  ==========  ====  ========  =====  =========  ==========================
 
 Area is the standard-cell area without taps and macros.
