@@ -18,6 +18,7 @@ macro leaves        a809642   global      -1.5       -4          +9.8  0        
 macro buffers       a809642   tree        +1.0       0           +7.5  n/a       n/a    11,127     cts_balanced_gates.rst
 gates balanced      a809642   tree        +1.0       0           +7.2  n/a       n/a    11,098     cts_balanced_gates.rst
 gates balanced      a809642   global      -1.6       -5          +9.8  0         n/a    11,126     cts_balanced_gates.rst
+clean clone         22b5ee1   placement   -0.1       -0.1        n/a   n/a       n/a    10,413     place_clean_clone.rst
 ==================  ========  ==========  =========  ==========  ====  ========  =====  =========  ==========================
 
 Area is the standard-cell area without taps and macros.
