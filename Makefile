@@ -22,16 +22,24 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_FILES="$(abspath $(RTL_FILES))"
 
 # Stage inputs
-# The stages up to placement hash flow/config.mk without its clock tree and
-# routing settings at the end, so that changing those leaves the placed
-# design in place.
-PLACE_CONFIG = <(sed -e '/^\# Clock tree/,$$d' flow/config.mk | sed -e '$${/^$$/d}')
+# Each stage hashes flow/config.mk only up to the section of the stage after
+# it, so that changing a later stage's settings leaves the earlier results
+# in place.
+config_upto = <(sed -e '/^\# $(1)/,$$d' flow/config.mk | sed -e '$${/^$$/d}')
+PLACE_CONFIG = $(call config_upto,Clock tree)
+CTS_CONFIG = $(call config_upto,Global routing)
+GRT_CONFIG = $(call config_upto,Detailed routing)
+ROUTE_CONFIG = $(call config_upto,Final report)
+FINISH_CONFIG = $(call config_upto,Timing ECO)
 SYNTH_INPUTS = $(RTL_FILES) $(PLACE_CONFIG) flow/constraints/func.sdc flow/scripts/scan_swap.tcl
 FLOORPLAN_INPUTS = $(PLACE_CONFIG) $(addprefix flow/scripts/,outline.tcl pins.tcl macros.tcl pdn.tcl)
 PLACE_INPUTS = $(PLACE_CONFIG) flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/place_timing.tcl
-CTS_INPUTS = flow/config.mk flow/constraints/func.sdc \
+CTS_INPUTS = $(CTS_CONFIG) flow/constraints/func.sdc \
 	$(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl clock_gates.tcl clock_timing.tcl)
-GRT_INPUTS = flow/config.mk $(addprefix flow/scripts/,route_layers.tcl route_report.tcl clock_gates.tcl clock_timing.tcl)
+GRT_INPUTS = $(GRT_CONFIG) $(addprefix flow/scripts/,route_layers.tcl route_report.tcl clock_gates.tcl clock_timing.tcl)
+ROUTE_INPUTS = $(ROUTE_CONFIG)
+FINISH_INPUTS = $(FINISH_CONFIG) flow/scripts/final_layers.tcl
+ECO_INPUTS = flow/config.mk flow/scripts/eco.tcl flow/scripts/final_layers.tcl
 
 # A stage runs again when the content of its inputs or of the stage before
 # it changes, never on file dates alone, because build/ is restored with new
@@ -48,8 +56,8 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt picture check-floorplan check-floorplan-broken clean \
-	cases model-check function early elaborate-k12 ir-estimate ci xcheck xcheck-broken
+.PHONY: all synth floorplan place cts grt route finish eco picture check-floorplan check-floorplan-broken clean \
+	cases model-check function signoff early elaborate-k12 ir-estimate ci xcheck xcheck-broken
 
 all: place check-floorplan
 
@@ -68,6 +76,20 @@ cts: place
 
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS),cts,5_1_grt.odb,do-grt,$(DONT_USE_CELLS))
+
+# Detailed routing and filler cells
+route: grt
+	$(call stage,route,$(ROUTE_INPUTS),grt,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(DONT_USE_CELLS))
+
+# Final database, netlist and report, then the GDS
+finish: route
+	$(call stage,finish,$(FINISH_INPUTS),route,6_final.gds,do-finish do-gds,$(DONT_USE_CELLS))
+
+# Timing ECO on the routed database, then its final report and GDS
+ECO_RESULTS = $(WORK_HOME)/results/asap7/dinuba_vie/eco
+
+eco: finish
+	$(call stage,eco,$(ECO_INPUTS),finish,../eco/6_final.gds,FLOW_VARIANT=eco do-eco do-6_report do-gds,$(DONT_USE_CELLS))
 
 # Floorplan and scan targets on the placed design
 CHECK = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -112,7 +134,12 @@ model-check:
 	python3 model/test_model.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(SIGNOFF_OUT)/function
+
+# Flow to GDS, the whole sign-off run and the project's own checks.
+# RECORD=1 writes the sign-off figures to runs/signoff.csv.
+signoff:
+	scripts/signoff.sh
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(JOBS) --out $(SIGNOFF_OUT)/early

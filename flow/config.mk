@@ -40,6 +40,8 @@ do-scan_swap:
 # Floorplan
 export UTILIZATION_TARGET = 0.56
 export OUTLINE_ASPECT = 1.3
+export CORE_WIDTH_UM = 184.572
+export CORE_HEIGHT_UM = 140.400
 export CORE_MARGIN_UM = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
@@ -75,3 +77,18 @@ export CTS_SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_report.tcl
+
+# Detailed routing
+# The router runs the flow's defaults on M2 to M7.
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_layers.tcl
+
+# Timing ECO
+# Repair on the routed and extracted database, written as the eco variant's
+# 6_1_fill.odb, from which the flow's final report and GDS steps run.
+.PHONY: do-eco
+do-eco:
+	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	cp $(RESULTS_DIR)/../base/6_final.sdc $(RESULTS_DIR)/6_1_fill.sdc
+	$(OPENROAD_CMD) -no_splash $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/7_eco.log

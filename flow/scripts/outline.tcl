@@ -1,4 +1,4 @@
-# Core outline from the synthesized area
+# Core outline and the utilization it gives
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,16 +15,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization $::env(UTILIZATION_TARGET)
-set aspect $::env(OUTLINE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# The height is a whole number of 2.16 um steps (eight rows, 45 M4 tracks),
-# so that macros flush with the north edge keep their pins on track.
-set step 2.16
-set site 0.054
-set height [expr {$step * round(sqrt($core_area / $aspect) / $step)}]
-set width [expr {$site * ceil($core_area / $height / $site)}]
+# The outline is fixed at RTL freeze. It was sized for 56% of the core at
+# an aspect of 1.3, with the height a whole number of 2.16 um steps (eight
+# rows, 45 M4 tracks) so that macros flush with the north edge keep their
+# pins on track, and the width a whole number of 0.054 um sites.
+set width $::env(CORE_WIDTH_UM)
+set height $::env(CORE_HEIGHT_UM)
 
 set margin $::env(CORE_MARGIN_UM)
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
