@@ -57,7 +57,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan place cts grt route finish eco picture check-floorplan check-floorplan-broken clean \
-	cases model-check function signoff early elaborate-k12 ir-estimate ci xcheck xcheck-broken
+	cases model-check function signoff early elaborate-k12 ir-estimate power-sources check-power-sources ci xcheck xcheck-broken
 
 all: place check-floorplan
 
@@ -153,6 +153,18 @@ ir-estimate: place
 	IR_ODB=$(RESULTS)/3_place.odb IR_SDC=$(RESULTS)/3_place.sdc IR_PITCH=$(IR_PITCH) \
 		IR_REPORT=$(WORK_HOME)/ir/ir.txt openroad -no_init -no_splash -threads 4 -exit \
 		flow/scripts/ir_estimate.tcl | tee $(WORK_HOME)/ir/ir.log | grep -A9 "IR report"
+
+# M9 feed points of the sign-off drop check, a bump array over the floorplan's
+# straps. The committed file must equal the one that the floorplan gives.
+POWER_SOURCES = SOURCES_ODB=$(RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+power-sources: floorplan
+	SOURCES_TOML=signoff/power_sources.toml $(POWER_SOURCES)
+
+check-power-sources: floorplan
+	mkdir -p $(WORK_HOME)/power
+	SOURCES_TOML=$(WORK_HOME)/power/power_sources.toml $(POWER_SOURCES)
+	diff -u signoff/power_sources.toml $(WORK_HOME)/power/power_sources.toml
 
 elaborate-k12:
 	scripts/elaborate_k.sh 12 build/k12

@@ -588,7 +588,32 @@ complete RTL and 78,306 once the front and back were cut into more stages
 for 1.0 GHz, about 74,600 of them after placement without taps. The planned
 size of the block is therefore corrected from 50,000 to about 75,000 cells,
 10,400 um2 of standard cells, and the outline follows from that figure at
-56% utilization (about 182.6 x 142.6 um).
+56% utilization.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that fixed the outline below. From then on,
+an RTL change needs a reason from a report, the design review or a failing
+test, and its commit message gives that reason.
+
+=============================  =====================================
+item                           value
+=============================  =====================================
+die                            188.892 x 144.720 um
+``die_area_um2``               27,336.5
+core                           184.572 x 140.400 um, 2.16 um margin
+core aspect                    1.315
+synthesized cell area          10,577.7 um2 (77,685 cells)
+macro area                     3,932.5 um2
+utilization at floorplan       56.0%
+utilization after placement    55.8%, taps and repair included
+=============================  =====================================
+
+The core height is 65 steps of 2.16 um (eight rows each) and the width 3,418
+sites of 0.054 um. The utilization figures come from the floorplan check
+(``make check-floorplan``) on the placed database of the run that fixed the
+outline.
 
 Floorplan
 ---------
@@ -625,6 +650,15 @@ The grid uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose
 M9 straps are the block's supply pins. Because M6 and M8 both run east to
 west, sparse M7 straps (about 8% of the M7 tracks) join them. Signals stay on M2 to M7. The static
 drop limit is 3% per rail, judged with feed points on M9 at a stated pitch.
+
+The processor feeds the block from a bump array. Each rail has a 16 um bump
+every 50 um in both directions, and the other rail's bumps sit in the
+middle of its squares. Until the processor places its array, the array is
+centered on the die with each rail a quarter pitch off the center, which
+gives 12 bumps per rail. A bump feeds every M9 strap of its net that it
+covers, at one point every 4 um along the strap, 72 points per rail in all.
+The sign-off drop check reads these points from a file that is generated
+from the floorplan (``make power-sources``).
 
 The clock trees are built with LVT buffers and the clock wire is estimated
 on M5. The macros' clock pins join the register tree. Both trees are

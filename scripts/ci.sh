@@ -37,6 +37,7 @@ step elaborate-k12 make --no-print-directory elaborate-k12
 step xcheck make --no-print-directory xcheck
 step xcheck-broken make --no-print-directory xcheck-broken
 step place make --no-print-directory place
+step check-power-sources make --no-print-directory check-power-sources
 step early signoff_step build/ci/early.out make --no-print-directory early
 step check-floorplan make --no-print-directory check-floorplan
 step check-floorplan-broken make --no-print-directory check-floorplan-broken

@@ -85,6 +85,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
-# Gray pointer bits get a tighter bound from pointer register to synchronizer,
-# so that the skew between bits cannot let two of them change in one sample.
-set_max_delay 800 -ignore_clock_latency -from [get_cells *_gray_q*] -to [get_cells *meta_q*]
+# Gray pointer bits get a tighter bound into the pointer synchronizers, so
+# that the skew between bits cannot let two of them change in one sample.
+# The bound is set on the synchronizers' first stage, because synthesis
+# merges the top Gray bit of a small FIFO with the equal top bit of its
+# binary pointer, and that register no longer carries the Gray name.
+set_max_delay 800 -ignore_clock_latency -to [get_cells *_ptr_sync.meta_q*]
