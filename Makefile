@@ -57,7 +57,8 @@ define stage
 endef
 
 .PHONY: all synth floorplan place cts grt route finish eco picture check-floorplan check-floorplan-broken clean \
-	cases model-check function signoff early elaborate-k12 ir-estimate power-sources check-power-sources ci xcheck xcheck-broken
+	cases model-check function signoff early elaborate-k12 ir-estimate power-sources check-power-sources ci xcheck xcheck-broken \
+	scan-sim scan-sim-broken check-targets check-targets-broken
 
 all: place check-floorplan
 
@@ -110,6 +111,41 @@ check-floorplan-broken: place
 	! CHECK_ODB=$(BROKEN)/3_place.odb CHECK_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
 		CHECK_CONFIG=$(BROKEN)/config.mk $(CHECK)
 	@echo "The check failed on the broken copy, as it must"
+
+# The same check on the final database, with the targets that the sign-off
+# command does not measure: SLVT share and the clock trees' insertion delay
+# and skew at both corners. Parasitics come from the sign-off run's
+# extraction once it has run, else from the database's global route.
+TARGETS_DIR = build/targets
+TARGETS_ODB ?= $(ECO_RESULTS)/6_final.odb
+TARGETS_SDC ?= $(RESULTS)/6_final.sdc
+TARGETS_FLOORPLAN ?= $(RESULTS)/2_floorplan.odb
+TARGETS_SPEF ?= $(patsubst %/SS.spef,%,$(wildcard build/signoff_runs/full/parasitics/SS.spef))
+TARGETS_CHECK = CHECK_FLOORPLAN_ODB=$(TARGETS_FLOORPLAN) CHECK_CONFIG=flow/config.mk CHECK_SDC=$(TARGETS_SDC) \
+	CHECK_SPEF_DIR=$(TARGETS_SPEF) CHECK_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+	openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
+
+check-targets: eco
+	mkdir -p $(TARGETS_DIR)
+	rm -f $(TARGETS_DIR)/targets.txt
+	CHECK_ODB=$(TARGETS_ODB) CHECK_TARGETS=$(TARGETS_DIR)/targets.txt $(TARGETS_CHECK) 2>&1 \
+		| tee $(TARGETS_DIR)/check.log | grep -E '^(PASS|FAIL|FIGURE|INFO|targets:|[0-9]+ passed|Error|\[ERROR)'
+
+# The same on a copy with every other LVT cell turned into SLVT and a video
+# output on the south edge. It must fail on those two targets.
+TARGETS_BROKEN = $(TARGETS_DIR)/broken
+
+check-targets-broken: eco
+	rm -rf $(TARGETS_BROKEN)
+	mkdir -p $(TARGETS_BROKEN)
+	BREAK_IN=$(TARGETS_ODB) BREAK_OUT=$(TARGETS_BROKEN)/6_final.odb \
+		openroad -no_init -no_splash -exit scripts/break_targets.tcl > $(TARGETS_BROKEN)/break.log 2>&1
+	status=0; CHECK_ODB=$(TARGETS_BROKEN)/6_final.odb CHECK_TARGETS=$(TARGETS_BROKEN)/targets.txt \
+		$(TARGETS_CHECK) > $(TARGETS_BROKEN)/check.log 2>&1 || status=$$?; test $$status -eq 1
+	grep "^FAIL" $(TARGETS_BROKEN)/targets.txt
+	grep -q "^FAIL SLVT share: " $(TARGETS_BROKEN)/targets.txt
+	grep -q "^FAIL pins east: .*vout_tvalid (south" $(TARGETS_BROKEN)/targets.txt
+	@echo "The check failed on the SLVT share and the east pins of the broken copy, as it must"
 
 # Picture of the placed design
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -186,6 +222,27 @@ xcheck-broken:
 	status=0; scripts/xcheck.sh $(XCHECK_BROKEN)_rtl $(XCHECK_BROKEN) || status=$$?; test $$status -eq 1
 	grep -q "^XCHECK unknown m_axi_arvalid in" $(XCHECK_BROKEN)/sim.log
 	@echo "The check found the unknown m_axi_arvalid of the broken copy, as it must"
+
+# Scan shift through every chain of the final netlist, against the chain
+# lengths and inversions of its database
+SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
+SCAN_ODB ?= $(ECO_RESULTS)/6_final.odb
+
+scan-sim:
+	scripts/scan_sim.sh $(SCAN_NETLIST) $(SCAN_ODB) build/scan
+
+# The same on a copy in which chain 2 skips one flop. It must fail on that
+# chain alone, one flop short and with the other inversion.
+SCAN_BROKEN = build/scan/broken
+
+scan-sim-broken:
+	rm -rf $(SCAN_BROKEN)
+	scripts/scan_break.sh $(SCAN_NETLIST) $(SCAN_ODB) 2 $(SCAN_BROKEN)/netlist.v
+	status=0; scripts/scan_sim.sh $(SCAN_BROKEN)/netlist.v $(SCAN_ODB) $(SCAN_BROKEN) || status=$$?; test $$status -eq 1
+	found=$$(awk '$$1 == 2 {print "length " $$3 - 1 " " ($$4 ? "true" : "inverted")}' $(SCAN_BROKEN)/chains.txt); \
+		grep -q "^SCAN chain 2 clk_core .* FAIL, the pattern returns with $$found$$" $(SCAN_BROKEN)/sim.log
+	test $$(grep -c '^SCAN chain [013-7] .* PASS$$' $(SCAN_BROKEN)/sim.log) -eq 7
+	@echo "The simulation found chain 2 one flop short in the broken copy, as it must"
 
 # Everything that CI runs, with a count of passed and failed steps
 ci:

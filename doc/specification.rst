@@ -664,6 +664,14 @@ The clock trees are built with LVT buffers and the clock wire is estimated
 on M5. The macros' clock pins join the register tree. Both trees are
 balanced through the clock gates.
 
+Each tree must keep its skew (the spread of register clock latencies) within
+60 ps and its mean insertion delay within 400 ps at both corners. A skew of
+60 ps is twice the core clock's setup uncertainty and about what the hold
+margin of the scan paths can absorb without a buffer on every link. The
+insertion bound keeps the port budgets, which follow the tree, close to the
+ones that integration plans with. The clock gates are the kit's ``ICGx1``
+cell, which exists in RVT only.
+
 Scan
 ----
 

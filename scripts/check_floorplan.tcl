@@ -1,17 +1,20 @@
-# Floorplan and scan targets of a placed database and the flow settings
+# Floorplan and scan targets of a placed or finished database and the flow settings
 
 set passed 0
 set failed 0
+set results {}
 
 proc check {name ok detail} {
-  global passed failed
+  global passed failed results
   if {$ok} {
     incr passed
-    puts "PASS $name: $detail"
+    set line "PASS $name: $detail"
   } else {
     incr failed
-    puts "FAIL $name: $detail"
+    set line "FAIL $name: $detail"
   }
+  puts $line
+  dict set results $name $line
 }
 
 proc microns {value} {
@@ -77,14 +80,23 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-set aspect [expr {double([$core dx]) / [$core dy]}]
+# The outline script rounds the height to 2.16 um (eight rows) and the width
+# up to one 0.054 um site, so the aspect may lie off its setting by what half
+# a height step and one site make of it, about 0.02 at this size.
+set width [microns [$core dx]]
+set height [microns [$core dy]]
+set aspect [expr {$width / $height}]
 set aspect_target [dict get $settings OUTLINE_ASPECT]
-check "outline aspect" [expr {abs($aspect - $aspect_target) <= 0.05}] \
-  [format "width / height %.3f, target %s +- 0.05" $aspect $aspect_target]
+set aspect_min [expr {$aspect_target * (($height - 1.08) / $height) ** 2}]
+set aspect_max [expr {$aspect_target * (($height + 1.08) / $height) ** 2 + 0.054 / $height}]
+check "outline aspect" [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] \
+  [format "%.1f x %.1f um core, width / height %.4f, target %s, %.4f to %.4f after rounding to rows and sites" \
+    $width $height $aspect $aspect_target $aspect_min $aspect_max]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
 }
 puts [format "INFO placed utilization %.2f%% with taps, buffers and repair" \
@@ -430,6 +442,11 @@ check "every scan flop on a chain" [expr {[dict size $stitched] == [llength $sca
 dict for {domain counts} $lengths {
   set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
   check "balance $domain" [expr {$spread <= 1}] "chain lengths $counts"
+}
+
+# Vt mix and clock trees of a finished database
+if {[info exists ::env(CHECK_TARGETS)]} {
+  source [file join [file dirname [info script]] check_targets.tcl]
 }
 
 puts "$passed passed, $failed failed"

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/dinuba_vie/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dinuba_vie/base/6_final.odb"
-gds = "build/flow/results/asap7/dinuba_vie/base/6_final.gds"
+odb = "build/flow/results/asap7/dinuba_vie/eco/6_final.odb"
+gds = "build/flow/results/asap7/dinuba_vie/eco/6_final.gds"
 
 # Functional mode holds scan_en at 0 by case analysis; shift mode at 1.
 [[mode]]
