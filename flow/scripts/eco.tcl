@@ -58,27 +58,31 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires of every net whose pins were added, resized or moved
-set touched {}
+# Nets whose pins were added, resized or moved
+set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+  incr touched
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+utl::info FLW 1022 "$touched instances added, resized or moved."
+
+# Read from a database, the incremental global route reroutes every net,
+# and a detailed route over the old wires then broke the connectivity of
+# untouched nets (DRT checkConnectivity, 1.8 million markers in the first
+# pass). Every signal wire is removed instead and the whole block is routed
+# again on the new guides.
+global_route -end_incremental
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 1022 "Rerouting [dict size $touched] nets."
-global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 1023 "Unrouted nets after the ECO's detailed route."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
