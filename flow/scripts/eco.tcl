@@ -23,11 +23,12 @@ set_propagated_clock [all_clocks]
 proc slack_line {label} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  utl::info FLW 1020 [format "%s: setup %.1f ps, hold %.1f ps" $label \
-    [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-  return [list $setup $hold]
+  set slews [sta::max_slew_violation_count]
+  utl::info FLW 1020 [format "%s: setup %.1f ps, hold %.1f ps, %d slew violations" $label \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
+  return [list $setup $hold $slews]
 }
-lassign [slack_line "routed"] setup hold
+lassign [slack_line "routed"] setup hold slews
 
 # Instances and their masters and places before the repair
 set before {}
@@ -35,8 +36,38 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Leaf clock buffers far from their registers
+# The tree builder left the leaf buffers of a few gated configuration
+# registers up to 36 um from their sinks. Extracted with the kit's wire
+# resistance, those leaves reached 81 ps of clock slew at the typical
+# corner against sign-off's 60 ps, while the flow's extraction showed
+# 16 ps. Each such buffer is moved to the middle of its registers, so the
+# long wire lies ahead of it.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  lassign [$inst getLocation] x y
+  set sinks {}
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    lappend sinks [list $sink_x $sink_y]
+    set far [expr {max($far, abs($sink_x - $x) + abs($sink_y - $y))}]
+  }
+  if {![llength $sinks] || $far <= 20 * [$block getDbUnitsPerMicron]} continue
+  set center_x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / double([llength $sinks]))}]
+  set center_y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks]))}]
+  $inst setLocation $center_x $center_y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+utl::info FLW 1024 "Moved $moved leaf clock buffers to their registers."
+
 set margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
-if {$setup >= 0 && $hold >= $margin} {
+if {$setup >= 0 && $hold >= $margin && $slews == 0 && $moved == 0} {
   utl::info FLW 1021 "Timing met on the routed database, no ECO."
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
@@ -45,9 +76,17 @@ if {$setup >= 0 && $hold >= $margin} {
 # Repair in place, with new cells legalized among the routed ones
 remove_fillers
 global_route -start_incremental
+
+# The extracted wires of a few nets fanning out to about 30 loads give
+# slews up to 0.36 ns against the 0.32 ns limit, which the estimates of
+# the earlier stages did not show, so the slew repair runs again here.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper
+slack_line "repaired"
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     $inst setPlacementStatus LOCKED
   }
 }
