@@ -3,8 +3,9 @@ Runs
 
 One row a run, newest last. WNS and TNS are setup at the slow corner for
 clk_core, with ideal clocks and placement parasitics up to placement, and
-with the built tree after it. Hold is the worst clk_core hold slack at the
-fast corner. DRC needs detailed routing, which no run has reached yet.
+with the built tree after it, and from sign-off's extraction on a routed
+database. Hold is the worst clk_core hold slack at the fast corner. DRC is
+the sign-off deck's count of judged markers.
 
 ==================  ========  ==========  =========  ==========  ====  ========  =====  =========  ==========================
 run                 commit    stage       WNS (ps)   TNS (ps)    hold  overflow  DRC    area um2   record
@@ -19,9 +20,13 @@ macro buffers       a809642   tree        +1.0       0           +7.5  n/a      
 gates balanced      a809642   tree        +1.0       0           +7.2  n/a       n/a    11,098     cts_balanced_gates.rst
 gates balanced      a809642   global      -1.6       -5          +9.8  0         n/a    11,126     cts_balanced_gates.rst
 clean clone         22b5ee1   placement   -0.1       -0.1        n/a   n/a       n/a    10,413     place_clean_clone.rst
+current RTL         13a71c6*  global      -0.8       -2.5        +9.9  0         n/a    n/a        route_first_pass.rst
+current RTL         13a71c6*  routed      +17.0      0           +1.7  0         0      11,148     route_first_pass.rst
 ==================  ========  ==========  =========  ==========  ====  ========  =====  =========  ==========================
 
-Area is the standard-cell area without taps and macros.
+Area is the standard-cell area without taps and macros. A star marks a run
+of the working tree whose flow inputs differ from that commit in one
+constraint pattern, as its record says.
 
 The static drop of the placed grid of a809642 is estimated in
 ir_estimate_place.rst (1.63% on VDD, 1.36% on VSS, bumps every 50 um).
