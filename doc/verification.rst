@@ -203,6 +203,39 @@ register) were not worked through, because the control bar is met without
 them. The AXI master's turn flag changes only the order of read requests,
 which the port shows one at a time.
 
+Checks of our own
+-----------------
+
+The sign-off command covers the benches on RTL and netlists, coverage,
+mutants, equivalence, crossings, timing, layout and the decks. We run four
+short checks of our own beside it, and each has a target that plants a
+fault in a copy and must see the check fail.
+
+=========================  =================================================  ==========================
+target                     what it checks                                     planted fault
+=========================  =================================================  ==========================
+``make xcheck``            Icarus run of the RTL from unknown state: no       lost reset of
+                           control output is unknown after reset              ``m_axi_arvalid``
+``make check-floorplan``   placed design against the floorplan and scan       turned bank, pin on the
+                           targets (utilization, keep-outs, pin sides, macro  wrong edge, chain ending
+                           orientation, chains and their ends, layers)        on a synchronizer, M8
+``make check-targets``     final database: the same, plus SLVT share and      SLVT cells, a video
+                           each clock's skew and insertion delay at both      output on the south edge
+                           corners from sign-off's SPEF
+``make scan-sim``          Verilator run of the final netlist in shift        chain 2 skips one flop
+                           mode through all eight chains, against each
+                           chain's length, clock and inversion in the
+                           database
+=========================  =================================================  ==========================
+
+The scan simulation runs the netlist with cell models that Yosys builds from
+the kit's Liberty, and a clock gate model of our own. It shifts a random
+pattern of each chain's length plus 256 bits with ``scan_en`` held at 1, and
+runs ``clk_fabric`` at a different period from ``clk_core`` so that a flop
+on the wrong clock corrupts its chain. It has no unknown values (flops start
+from random state instead), no capture cycle and no timing, so hold on the
+scan paths is left to the sign-off timing in shift mode.
+
 Known weaknesses
 ----------------
 

@@ -13,11 +13,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
-# Constraints as the clock tree left them, with scan_en dropped as in the
-# clock tree stage
-set ::clock_tree_built 1
-source $::env(CTS_SDC_FILE)
-set_false_path -from [get_ports scan_en]
+# The final SDC already holds the port delays that follow the tree and the
+# flow's exception on scan_en. Sourcing the constraints again on top of it
+# crashed OpenSTA (ORD-2018) at the next timing update.
 set_propagated_clock [all_clocks]
 
 proc slack_line {label} {
