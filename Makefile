@@ -56,7 +56,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt route finish eco picture check-floorplan check-floorplan-broken clean \
+.PHONY: all synth floorplan place cts grt route finish eco picture picture-final check-floorplan check-floorplan-broken clean \
 	cases model-check function signoff early elaborate-k12 ir-estimate power-sources check-power-sources ci xcheck xcheck-broken \
 	scan-sim scan-sim-broken check-targets check-targets-broken
 
@@ -157,6 +157,12 @@ picture: place
 	klayout -b -r flow/scripts/layout_picture.py -rd design=$(RESULTS)/3_place.def \
 		-rd lefs="$(PICTURE_LEFS)" -rd out=$(WORK_HOME)/3_place.png 2>&1 | grep -v "No mapping for layer" || true
 	@test -s $(WORK_HOME)/3_place.png
+
+# The same picture of the final design, without filler, decap and tap cells
+picture-final: eco
+	klayout -b -r flow/scripts/layout_picture.py -rd design=$(ECO_RESULTS)/6_final.def \
+		-rd lefs="$(PICTURE_LEFS)" -rd out=$(WORK_HOME)/6_final.png 2>&1 | grep -v "No mapping for layer" || true
+	@test -s $(WORK_HOME)/6_final.png
 
 # Verification
 SIGNOFF_CONFIG = signoff/dinuba_vie.toml

@@ -1,4 +1,4 @@
-# Picture of a placed design, from its DEF and the kit's LEF views
+# Picture of a placed or routed design, from its DEF and the kit's LEF views
 
 import pya
 
@@ -42,7 +42,7 @@ for instance in source_top.each_inst():
         kind = "macros"
     elif name.startswith("SDF") or name.startswith("DFF"):
         kind = "flops"
-    elif name.startswith("VIA") or name.startswith("via"):
+    elif name.startswith(("VIA", "via", "FILLER", "DECAP", "TAPCELL")):
         continue
     else:
         kind = "cells"
