@@ -302,7 +302,7 @@ proc is_buffer {inst} {
       incr outputs
     }
   }
-  return [expr {$inputs == 1 && $outputs == 1 && [string match BUF* [$master getName]]}]
+  return [expr {$inputs == 1 && $outputs == 1 && [regexp {^(BUF|HB[0-9])} [$master getName]]}]
 }
 
 # The port that drives a pin, through buffers and clock gates
@@ -355,6 +355,7 @@ foreach inst $scan_flops {
 check "scan enable" [expr {$enable_bad == 0}] "$enable_bad scan flops have SE from elsewhere than scan_en"
 
 # Each chain, from its scan_in through buffers and SI pins to its scan_out.
+# On a routed database the links also pass the hold repair's delay cells.
 # Buffers may also carry functional loads, so every SI pin and scan output
 # reached through buffers alone is collected, and there must be one.
 proc next_stage {net} {
