@@ -81,18 +81,21 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper
 slack_line "repaired"
+
+# Unchanged cells stay where they are while the new ones are legalized.
+# Only placed cells are locked, so that macros and taps keep FIXED.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq $now} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # Nets whose pins were added, resized or moved
