@@ -45,5 +45,9 @@ Power
 
 The supply pins are the M9 straps of the block's grid. The static drop is
 judged with feed points on M9 at a stated pitch, as the processor's grid
-feeds the block, and the block's figure is given here once the sign-off
-drop check has run. The processor's own drop to those points adds to it.
+feeds the block: 16 um bumps every 50 um for each rail, interleaved, as the
+specification (section Power grid and clocks) describes. With those points
+the sign-off drop check gave 2.80% (19.6 mV) of the supply at 69.0 mW on the
+workload, in the first clean build. The processor's own drop to those
+points adds to it, so the block leaves only 0.2% of the 3% budget to the
+level above, and that figure rests on estimated SRAM power.

@@ -22,6 +22,7 @@ gates balanced      a809642   global      -1.6       -5          +9.8  0        
 clean clone         22b5ee1   placement   -0.1       -0.1        n/a   n/a       n/a    10,413     place_clean_clone.rst
 current RTL         13a71c6*  global      -0.8       -2.5        +9.9  0         n/a    n/a        route_first_pass.rst
 current RTL         13a71c6*  routed      +17.0      0           +1.7  0         0      11,148     route_first_pass.rst
+clean build         336471a   ECO         +19.4      0           -0.3  0         0      11,155     signoff_first_clean.rst
 ==================  ========  ==========  =========  ==========  ====  ========  =====  =========  ==========================
 
 Area is the standard-cell area without taps and macros. A star marks a run
