@@ -1,4 +1,6 @@
-# Setup repair on the placed netlist, before the timing report
+# Scan enable tree and setup repair on the placed netlist, before the timing report
+
+source [file join [file dirname [info script]] scan_enable.tcl]
 
 # The stock flow repairs setup only after the clock tree. Repairing here
 # shows what the placed design can reach and gives the tree a netlist that
