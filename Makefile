@@ -33,13 +33,14 @@ ROUTE_CONFIG = $(call config_upto,Final report)
 FINISH_CONFIG = $(call config_upto,Timing ECO)
 SYNTH_INPUTS = $(RTL_FILES) $(PLACE_CONFIG) flow/constraints/func.sdc flow/scripts/scan_swap.tcl
 FLOORPLAN_INPUTS = $(PLACE_CONFIG) $(addprefix flow/scripts/,outline.tcl pins.tcl macros.tcl pdn.tcl)
-PLACE_INPUTS = $(PLACE_CONFIG) flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/place_timing.tcl
+PLACE_INPUTS = $(PLACE_CONFIG) $(addprefix flow/scripts/,scan_stitch.tcl scan_enable.tcl place_repair.tcl place_timing.tcl)
 CTS_INPUTS = $(CTS_CONFIG) flow/constraints/func.sdc \
 	$(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl clock_gates.tcl clock_timing.tcl)
 GRT_INPUTS = $(GRT_CONFIG) $(addprefix flow/scripts/,route_layers.tcl route_report.tcl clock_gates.tcl clock_timing.tcl)
 ROUTE_INPUTS = $(ROUTE_CONFIG)
 FINISH_INPUTS = $(FINISH_CONFIG) flow/scripts/final_layers.tcl
-ECO_INPUTS = flow/config.mk flow/scripts/eco.tcl flow/scripts/final_layers.tcl
+ECO_INPUTS = flow/config.mk flow/constraints/func.sdc \
+	$(addprefix flow/scripts/,eco_clock.tcl eco.tcl final_layers.tcl)
 
 # A stage runs again when the content of its inputs or of the stage before
 # it changes, never on file dates alone, because build/ is restored with new
@@ -256,3 +257,5 @@ ci:
 
 clean:
 	rm -rf $(WORK_HOME)
+
+include scripts/unit_size.mk

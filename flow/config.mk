@@ -90,5 +90,5 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_layers.tcl
 .PHONY: do-eco
 do-eco:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
-	cp $(RESULTS_DIR)/../base/6_final.sdc $(RESULTS_DIR)/6_1_fill.sdc
+	$(OPENROAD_CMD) -no_splash $(FLOW_DIR)/scripts/eco_clock.tcl 2>&1 | tee $(LOG_DIR)/7_0_eco_clock.log
 	$(OPENROAD_CMD) -no_splash $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/7_eco.log

@@ -1,10 +1,13 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database, with the leaf clock buffers moved
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb ../base/6_final.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_0_clock.odb
 set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Parasitics for both corners from the platform's extraction rules
+# Parasitics for both corners. The nets of the moved cells have no wires
+# until the block is routed again, so they are timed without wire load.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/7_eco_before.spef
@@ -13,10 +16,19 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
-# The final SDC already holds the port delays that follow the tree and the
-# flow's exception on scan_en. Sourcing the constraints again on top of it
-# crashed OpenSTA (ORD-2018) at the next timing update.
-set_propagated_clock [all_clocks]
+# Port delays from the tree as it is now
+# The final SDC references each port to the register that was nearest its
+# clock's mean arrival in the tree stage, before routing, while sign-off
+# picks that register again on the routed block. The constraints are read
+# into this new session only. Read again on top of the final SDC, whose
+# input delays already carry a reference pin, they stopped OpenSTA with
+# ORD-2018 at the next arrival update (in enqueueRefPinInputDelays, so the
+# replaced delays' reference pins were still being visited).
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
+
+# Sign-off holds scan_en constant in every mode, as in the tree stage.
+set_false_path -from [get_ports scan_en]
 
 proc slack_line {label} {
   set setup [sta::worst_slack_cmd max]
@@ -26,7 +38,21 @@ proc slack_line {label} {
     [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
   return [list $setup $hold $slews]
 }
+
+# Hold slack of every timed input port at the fast corner, in ps
+proc port_hold {} {
+  set slacks {}
+  foreach port [get_ports -filter "direction == input"] {
+    set path [find_timing_paths -from $port -path_delay min -corner fast]
+    if {[llength $path]} {
+      dict set slacks [get_full_name $port] [get_property [lindex $path 0] slack]
+    }
+  }
+  return $slacks
+}
+set port_hold_before [port_hold]
 lassign [slack_line "routed"] setup hold slews
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Instances and their masters and places before the repair
 set before {}
@@ -34,51 +60,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Leaf clock buffers far from their registers
-# The tree builder left the leaf buffers of a few gated configuration
-# registers up to 36 um from their sinks. Extracted with the kit's wire
-# resistance, those leaves reached 81 ps of clock slew at the typical
-# corner against sign-off's 60 ps, while the flow's extraction showed
-# 16 ps. Each such buffer is moved to the middle of its registers, so the
-# long wire lies ahead of it.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  lassign [$inst getLocation] x y
-  set sinks {}
-  set far 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    lappend sinks [list $sink_x $sink_y]
-    set far [expr {max($far, abs($sink_x - $x) + abs($sink_y - $y))}]
-  }
-  if {![llength $sinks] || $far <= 20 * [$block getDbUnitsPerMicron]} continue
-  set center_x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / double([llength $sinks]))}]
-  set center_y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks]))}]
-  $inst setLocation $center_x $center_y
-  $inst setPlacementStatus PLACED
-  incr moved
-}
-utl::info FLW 1024 "Moved $moved leaf clock buffers to their registers."
-
 set margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
-if {$setup >= 0 && $hold >= $margin && $slews == 0 && $moved == 0} {
-  utl::info FLW 1021 "Timing met on the routed database, no ECO."
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  exit
-}
 
 # Repair in place, with new cells legalized among the routed ones
 remove_fillers
 global_route -start_incremental
 
-# The extracted wires of a few nets fanning out to about 30 loads give
-# slews up to 0.36 ns against the 0.32 ns limit, which the estimates of
-# the earlier stages did not show, so the slew repair runs again here.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Slew repair on the extracted wires, which the earlier stages' estimates
+# do not show. The block is routed again after the repair, and in the first
+# build that moved load slews by up to 10% (runs, Closure of the first
+# build), so the margin is 20%.
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_timing_helper
 slack_line "repaired"
 
@@ -126,5 +118,20 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Ports after the ECO, from the new routing
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/7_eco_after.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_after.spef
+}
+slack_line "rerouted"
+set port_hold_after [port_hold]
+set report [open $::env(REPORTS_DIR)/7_eco_port_hold.rpt w]
+puts $report [format "%-24s %12s %12s" "input port" "before (ps)" "after (ps)"]
+foreach port [lsort -dictionary [dict keys $port_hold_before]] {
+  set after [expr {[dict exists $port_hold_after $port] ? [format %.1f [dict get $port_hold_after $port]] : "none"}]
+  puts $report [format "%-24s %12.1f %12s" $port [dict get $port_hold_before $port] $after]
+}
+close $report
