@@ -590,6 +590,35 @@ size of the block is therefore corrected from 50,000 to about 75,000 cells,
 10,400 um2 of standard cells, and the outline follows from that figure at
 56% utilization.
 
+The sign-off limits bound the count at 100,000 cells. That bound is a
+ceiling set at twice the plan's 50,000, because synthesis settings alone
+move the count by half, and it does not state the planned size, which is
+the corrected figure above.
+
+The table below splits the block by unit. It comes from ``make unit-size``,
+which runs the flow's synthesis twice on the frozen RTL with the same
+settings at ``K`` = 4, once flat and once with each unit kept as a module
+of its own. The flat run gives the flow's 77,677 cells and 9,838.7 um2
+before scan. The run with unit boundaries gives 85,741 cells, because the
+mapper works on each unit alone and picks smaller gates. Before mapping the
+two netlists differ by 0.6%, so the shares hold, and a unit's flat count is
+about 0.906 times its row.
+
+.. csv-table:: Cells, flops and standard-cell area by unit at K = 4
+   :file: unit_size.csv
+   :header-rows: 2
+
+The warp (20,390 cells) and the key (20,155, of which 4,189 for each class
+scorer) are almost half the block. Then come the gather (12,274), the
+composite (8,868) and the crossings (6,409, mostly FIFO words held in
+flops). Against the plan's estimates, the warp is nearly three times its
+7,000 and each class scorer 1.7 times its 2,500, and the gather and the
+composite are 1.75 times theirs. Configuration, history, line FIFOs, AXI
+master and crossings together come to 16,774 against 12,000. The front
+sideband, the minimum search, smoothing and blend, and the output buffer
+(10,600 cells) were not in the plan's estimate. This is why the planned
+50,000 cells became about 75,000.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -648,15 +677,19 @@ Power grid and clocks
 
 The grid uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose
 M9 straps are the block's supply pins. Because M6 and M8 both run east to
-west, sparse M7 straps (about 8% of the M7 tracks) join them. Signals stay on M2 to M7. The static
-drop limit is 3% per rail, judged with feed points on M9 at a stated pitch.
+west, sparse M7 straps (about 8% of the M7 tracks) join them. Signals stay
+on M2 to M7, so the M8 and M9 straps are as dense as their spacing allows
+(1.6 um wide, a pair every 5.4 um). Each macro draws 4 to 6 mW through its
+M4 pins, so the grid adds M5 straps every 1.08 um over the macros. The
+static drop limit is 3% per rail, judged with feed points on M9 at a stated
+pitch.
 
 The processor feeds the block from a bump array. Each rail has a 16 um bump
 every 50 um in both directions, and the other rail's bumps sit in the
 middle of its squares. Until the processor places its array, the array is
 centered on the die with each rail a quarter pitch off the center, which
 gives 12 bumps per rail. A bump feeds every M9 strap of its net that it
-covers, at one point every 4 um along the strap, 72 points per rail in all.
+covers, at one point every 4 um along the strap, 144 points per rail in all.
 The sign-off drop check reads these points from a file that is generated
 from the floorplan (``make power-sources``).
 
@@ -679,6 +712,25 @@ Every flop is a scan flop. There are eight chains, 0 to 5 on ``clk_core``
 and 6 and 7 on ``clk_fabric``, stitched by placement after global
 placement, balanced within each domain, and never ending on a
 synchronizer's first stage. The clock gates' test enable is ``scan_en``.
+
+``scan_en`` reaches about 10,200 scan enable pins of flops and clock gates
+through a tree of its own, built before the clock tree and kept by every
+later repair. Each domain has its own tree of three levels below a root
+buffer at the middle of its loads.
+
+=======  ========  ==========================================  =================
+level    buffer    loads                                       region
+=======  ========  ==========================================  =================
+leaf     BUFx4     at most 24 scan enable pins of one domain    15 um square
+mid      BUFx8     at most 12 leaf buffers                      45 um square
+branch   BUFx12    at most 8 mid buffers                        90 um square
+root     BUFx12    the domain's branch buffers                  whole block
+=======  ========  ==========================================  =================
+
+Each buffer sits at the middle of its loads, so its wire stays within about
+the half perimeter of its square. In the shift mode ``scan_en`` is held at 1
+and in the functional mode at 0, so the tree is judged for slew,
+capacitance and fan-out only.
 
 Internal structure
 ------------------
