@@ -59,7 +59,7 @@ endef
 
 .PHONY: all synth floorplan place cts grt route finish eco picture picture-final check-floorplan check-floorplan-broken clean \
 	cases model-check function signoff early elaborate-k12 ir-estimate power-sources check-power-sources ci xcheck xcheck-broken \
-	scan-sim scan-sim-broken check-targets check-targets-broken
+	scan-sim scan-sim-broken check-targets check-targets-broken bench-faults
 
 all: place check-floorplan
 
@@ -178,6 +178,14 @@ model-check:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(SIGNOFF_OUT)/function
+
+# The testbench's own checks on planted faults, with the bench that the
+# function run built. Each planted case must end in BENCH FAIL.
+BENCH_BINARY ?= $(SIGNOFF_OUT)/function/bench/obj/bench
+
+bench-faults:
+	rm -rf build/bench_faults
+	tb/plant_faults.sh $(BENCH_BINARY) build/bench_faults
 
 # Flow to GDS, the whole sign-off run and the project's own checks.
 # RECORD=1 writes the sign-off figures to runs/signoff.csv.

@@ -36,23 +36,37 @@ run                what it shows
                    pulse in a later frame. Each reset is followed by a beat offered
                    in its first cycle (review R4, core reset and history)
 ``fabric_reset``   ``rst_fabric_n`` for 40 cycles during the preload with fills,
-                   history reads and write-backs in flight, and pulses of one and
-                   three cycles in later frames. The one-cycle pulse falls at the
-                   clock phase at which the core sees it last (review R4, R5, R12)
+                   history reads and write-backs in flight, a pulse of three cycles,
+                   and four pulses of one cycle, one at each of the four phases of
+                   the two clocks (review R4, R5, R12)
 ``texchange``      a 32 x 32 frame ending with fills outstanding, then a texture
                    change (review R5, generation numbers)
 ``short_lines``    all-hit frames 64 pixels wide with history, which report their rate
-                   (review R7)
+                   (review R7). Then a 256 x 128 view that lies wholly inside a new
+                   texture in perspective, from a cold cache, whose rate is printed
+                   as ``FIGURE full_view_pixels_per_cycle``
 ``stalls``         random output back-pressure and input starvation
 ``malformed``      early and late ``tlast``, a missing start of frame, a start of frame
-                   before the last line, a packet without ``tlast``
+                   before the last line, a packet without ``tlast``. A frame cut in
+                   mid-line is read back as history two frames later, so the flushed
+                   last word of the cut line shows
 ``axi_errors``     read errors on a fill and on a history line, a write error, and read
                    data of the two IDs interleaved by beat
 ``regmap``         every register written, every class enabled with the design's ``K``,
                    frames at the largest width (768 pixels, 128-word lines). Then key
                    sweeps of random pixels under an opaque graphic, one with every
                    class and one for each class alone against a constant score
+``dram_holds``     random holds of up to 600 fabric cycles on ``arready``,
+                   ``awready`` and ``wready`` and gaps in ``rvalid`` and ``bvalid``,
+                   over four frames 256 pixels wide with history and one 768 pixels
+                   wide whose 720-pixel lines are followed by one-pixel lines
 =================  ===================================================================
+
+``dram_holds`` is an extra bench of the sign-off configuration, because the
+main bench already has the twelve runs that the sign-off command allows. It
+prints its seed. Another seed is given with ``+seed=N``, which replaces both
+the stream seed and the memory seed, and every seed must pass, because the
+expected output does not depend on timing.
 
 Checks
 ------
@@ -69,9 +83,23 @@ the following in every run:
   the demanded tiles, as long as no two of them share a set, and in later
   frames it is the misses on the tiles that are kept. The generator leaves the
   count out for frames after a reset or with read errors, for frames with a
-  set conflict, and for frames of fewer than 4,096 pixels, which may end with
-  fetches still in flight.
-* Runs that print the rate fail below 0.9 pixels per cycle.
+  set conflict, for frames of fewer than 4,096 pixels, which may end with
+  fetches still in flight, and for every frame of a run with memory holds.
+* Runs that print the rate fail below 0.9 pixels per cycle. The full-view
+  rate is printed without a bound.
+* Under write holds, the input must once wait at least 256 core cycles in
+  mid-frame while the write channel is held. Such a wait means that the
+  outgoing line FIFO has refused a line (the specification's space check)
+  and the front has held, so the run checks that the block stalls its
+  input instead of losing or reordering data.
+* A run with four or more one-cycle fabric resets must have met all four
+  phases of the two clocks. The testbench prints the phase of every fabric
+  reset as the fabric cycle count modulo four at the edge where the pin falls.
+
+``tb/plant_faults.sh`` runs the bench on three copies of cases with one
+control word changed: write holds too short to fill the FIFO, a one-cycle
+reset moved onto the phase of another, and a full-view frame outside the
+frame table. Each must end in ``BENCH FAIL``.
 
 Without a hold, the block is a queue in front of a fixed pipeline, so a pixel
 leaves ``LATENCY`` cycles after its acceptance or one cycle after the pixel
@@ -82,8 +110,8 @@ follows a configuration beat, and at least one pixel must leave exactly
 bound, the delay beyond that rule must stay within 300 cycles, and at least
 one miss must be seen. The generator asserts that every miss there needs a
 single tile and comes at least 16 pixels after the one before. Both checks
-need a run without resets and without output back-pressure. The hit latency
-is 28 cycles.
+need a run without resets, output back-pressure or memory holds. The hit
+latency is 28 cycles.
 
 A short reset takes effect after its pin has risen, while ``vin_tready`` may
 still be high. The testbench therefore offers the first beat after a reset
@@ -116,7 +144,7 @@ Every file is text with one hexadecimal value a line, read by ``$readmemh``.
   =======  ==================================================================
   word     meaning
   =======  ==================================================================
-  0        format, 2
+  0        format, 3
   1        number of stimulus beats
   2        number of expected beats
   3        output back-pressure: chance per cycle of ``vout_tready`` low, in
@@ -133,10 +161,19 @@ Every file is text with one hexadecimal value a line, read by ``$readmemh``.
   14       frames checked for the exact hit latency, one bit a frame of the
            frame table
   15       frames checked for the miss bound, likewise
-  16       number of resets ``R``, at most 4
-  17-36    reset table, five words a reset (unused words FFFFFFFF)
-  37       number of frames ``F``
-  38+      frame table, four words a frame
+  16       number of resets ``R``, at most 8
+  17       chance per fabric cycle that an ``arready`` hold starts, in 256ths
+  18       the same for ``awready`` and for ``wready``, each on its own
+  19       the same for a gap in ``rvalid`` and in ``bvalid``, which starts
+           only where the next beat would be presented
+  20       longest hold or gap in fabric cycles, drawn from 1 to this
+           (0 = no holds)
+  21       memory seed
+  22       frames of ``FIGURE full_view_pixels_per_cycle``, one bit a frame,
+           left out of ``FIGURE pixels_per_cycle``
+  23-62    reset table, five words a reset (unused words FFFFFFFF)
+  63       number of frames ``F``
+  64+      frame table, four words a frame
   =======  ==================================================================
 
   A reset falls when its stimulus beat is next to be offered. Its five words
@@ -177,8 +214,10 @@ Mutants
 -------
 
 With the default draw the benches catch 26 of 30 mutants over all modules
-and 16 of 20 in control logic (commits 3e92bdc and dc1887c). The four survivors of the
-first group were worked through by hand, and none of them was seen to
+and 18 of 20 in control logic (function group of the sign-off command on the
+testbench changes that added ``dram_holds``, with lines at 98.8% and
+branches at 97.9%, 97.4% without the extra bench). The four survivors of
+the first group were worked through by hand, and none of them was seen to
 change an output:
 
 * The read enable of the second incoming line buffer held high only reloads
@@ -192,16 +231,45 @@ change an output:
 * The column counter's reset value only reaches pixels before the first
   start of frame, which are out of frame, and the start of frame sets the
   counter itself.
-* The overflow flag of the outgoing line FIFO would need the FIFO to fill
-  while the memory holds off writes for a whole line, since a line is let in
-  only with at most 120 of 256 words in use. The bench's memory never holds
-  off writes, so no run reaches it. This is an argument, not a proof.
+* The overflow flag of the outgoing line FIFO (``line_bad_q``, mutant 20,
+  which never sets it) cannot be reached, which is an argument, not a proof.
+  The flag needs 256 words in use. A line is let in only when the registered
+  space check saw at most 120 words, and that check is seven cycles old when
+  the line's first pixel leaves F13, so at most six more one-word lines can
+  have passed it unseen. With the longest line of 128 words this gives at
+  most 120 + 6 + 128 = 254 words. ``dram_holds`` drives the FIFO against
+  this bound with write holds, 720-pixel lines and one-pixel lines behind
+  them, and a probe of our own (not part of the bench) saw at most 134 words
+  in use over seven seeds.
 
-Four survivors of the control group (the blend's pending flag, a warp
-register's reset, the AXI master's turn flag and the writer's last-beat
-register) were not worked through, because the control bar is met without
-them. The AXI master's turn flag changes only the order of read requests,
-which the port shows one at a time.
+The four survivors of the control group in the run before, and the
+overflow flag, were treated as follows:
+
+* The blend's pending flag stuck at zero (mutant 101) drops the last,
+  partly filled word of a line that a start of frame cuts. ``malformed``
+  now cuts a frame 40 pixels into a line at a second matte area and reads
+  that area back two frames later, which catches it.
+* A warp register's reset (mutant 102) turns the load enable of the second
+  slice of ``error_slice_f6`` around, so the slice keeps a stale product.
+  That moves the refined reciprocal by at most one step, and only for
+  pixels near a rounding boundary, so a small logo seldom shows it. The
+  full-view frame of ``short_lines`` samples a textured grid at every pixel
+  of a 256 x 128 view and catches it.
+* The AXI master's turn flag inverted (mutant 105) lets the last winner of
+  the read address channel win again while both requests wait. Every
+  transfer is still made, and the interface specification leaves the order
+  of a fill and a history read free, so only the timing of the ports
+  changes. No run catches it. It is not equivalent, because the cycle of
+  the next request differs, but nothing in the specification bounds that
+  cycle. This is an argument.
+* The writer's last-beat register with its load condition inverted
+  (mutant 106) loads ``aw_len`` in every waiting cycle except the one that
+  starts a burst. ``aw_len`` follows the line length, which changes only at
+  a reader swap, and that swap waits until the writer has been idle for
+  three cycles. The cycles before every start therefore load the same
+  value, and the register always holds the right last beat. This is an
+  argument, not a proof.
+* The overflow flag is the same mutant 20 as above.
 
 Checks of our own
 -----------------
@@ -239,9 +307,12 @@ scan paths is left to the sign-off timing in shift mode.
 Known weaknesses
 ----------------
 
-* A texture that covers the whole view preloads only in bank cycles that
-  the pipeline leaves free. In an early layout of ``edges`` the 32-tile
-  preload ran past the end of a 6,144-pixel frame. Such frames still
-  complete through demand fills, but their rate is not measured.
-* The one-cycle fabric reset pulse catches the lost reset echo only at one
-  of the four phases of the two clocks, so the bench fixes that phase.
+* The full-view frame of ``short_lines`` ran at 0.958 pixels per cycle
+  from a cold cache (RTL bench, the run of the testbench changes that added
+  it), above the 0.9 of the sustained run. The preload of a texture that
+  covers the whole view still runs only in bank cycles that the pipeline
+  leaves free, so a frame much shorter than 256 x 128 can end before the
+  preload does and pays demand fills instead.
+* The arbitration of the read address channel is not checked (mutant 105
+  above), since the interface leaves the order free and gives no bound on
+  the wait.

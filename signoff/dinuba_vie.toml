@@ -160,3 +160,11 @@ what = "unread_input"
 names = ["m_axi_bid"]
 reason = """Every write uses ID 0 and the interconnect returns B responses in order for one ID, so the \
 response ID carries nothing that vie_axi_master needs."""
+
+# Memory back-pressure is a run of its own, because the main bench has its
+# twelve runs.
+[[extra_bench]]
+top = "dinuba_vie_tb"
+files = ["tb/dinuba_vie_tb.sv", "tb/vie_tb_axi_mem.sv", "tb/vie_tb_axi_check.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=dram_holds"]
