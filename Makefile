@@ -267,3 +267,4 @@ clean:
 	rm -rf $(WORK_HOME)
 
 include scripts/unit_size.mk
+include scripts/handoff.mk

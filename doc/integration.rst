@@ -51,3 +51,118 @@ the sign-off drop check gave 2.80% (19.6 mV) of the supply at 69.0 mW on the
 workload, in the first clean build. The processor's own drop to those
 points adds to it, so the block leaves only 0.2% of the 3% budget to the
 level above, and that figure rests on estimated SRAM power.
+
+Hand-off views
+--------------
+
+Integration receives the block as the views below. ``make handoff`` builds
+them from the final database (``eco/6_final.odb`` and its GDS) into
+``build/flow/handoff``, running the flow first if it is not up to date.
+``HANDOFF_ODB``, ``HANDOFF_GDS`` and ``HANDOFF_OUT`` point it at another
+database. ``make handoff-views`` then copies the LEF, Liberty and SDC views
+into ``views/``, where they are kept under version control. The GDS, the
+netlists and the SPEF are built and never kept.
+
+===========================  =================================================================
+file                         contents
+===========================  =================================================================
+``dinuba_vie.gds``           the final layout, a copy of the GDS that sign-off judged
+``dinuba_vie.lef``           abstract: the die, every pin with its layer and shape, the M9
+                             straps as ``VDD`` and ``VSS``, and the whole block obstructed on
+                             M1 to M8
+``dinuba_vie.v``             netlist written from the final database
+``dinuba_vie.pg.v``          the same with supply pins, for LVS at the level above
+``dinuba_vie_rcx_*.spef``    parasitics for SS, TT and FF
+``dinuba_vie_*.lib``         timing model at SS, TT and FF, with area and leakage
+``dinuba_vie_func.sdc``      constraints of the functional mode
+``dinuba_vie_shift.sdc``     constraints of scan shift
+===========================  =================================================================
+
+The signals use M2 to M7, and the supply mesh fills M8, so the level above
+must not route over the block below M9. The pins sit on the edges named in
+the interface specification, on M4 (west and east) and M5 (north and south).
+
+The SPEF is extracted in the build with OpenRCX, the platform's
+``rcx_patterns.rules`` and the cut resistances of its ``setRC.tcl``, exactly
+as sign-off extracts it. The rules hold one process corner, so the three
+files are one extraction under three names.
+
+Each Liberty view is written by ``write_timing_model`` in a session that has
+only that corner's libraries loaded, with the routed database and its SPEF.
+A session with several corners would give every view the slow corner's
+clock-to-output delays. The session reads the functional SDC as sign-off
+does, but without ``set_driving_cell``, because the writer would add the
+clock port's driver (about 25 ps) to every arc. So the views model the
+functional mode with ``scan_en`` at 0. Each input has a setup and a hold arc
+to its clock, each output a clock-to-output table over its load, and each
+clock pin its insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs. The area is the die's, 27,336 um2. The
+leakage is the sum over the cells at that corner, and the SRAMs' share of it
+rests on their typical-only view, so it is an estimate.
+
+The insertion delays (rise, from the clock pin to the registers) and the
+leakage of the views built from the first clean build are:
+
+======  ====================  ======================  ============
+corner  ``clk_core`` (ps)     ``clk_fabric`` (ps)     leakage (mW)
+======  ====================  ======================  ============
+SS      217 to 280            137 to 175              1.95
+TT      163 to 217            106 to 140              1.13
+FF      131 to 180            88 to 119               1.08
+======  ====================  ======================  ============
+
+Note that a model carries one clock-to-output delay, the latest, for setup
+and for hold. A hold check at the level above against one of the block's
+outputs is therefore optimistic by the spread between its earliest and
+latest clock-to-output delay. Every output leaves a flop near its pin, so
+that spread is small, but it is not in the model.
+
+The integration SDCs are written by ``scripts/handoff/sdc.tcl`` from the
+mode SDCs. They hold the clocks, their uncertainties, the mode's
+``scan_en`` constant, the 10 fF output loads, the port budgets of the
+interface specification and the bound on the reset pins. The derates, the
+input drivers and the block's internal crossings and Gray bounds are left
+out. Sign-off counts each budget from the mean clock arrival at the block's
+registers, while these files count it from the clock edge at the block's
+clock pin. Under them alone the inputs show hold slacks of about -100 ps at
+SS. At the level above, the clock tree must reach the block's pin early by
+the block's insertion delay above, as it does for any macro whose Liberty
+has clock tree arcs.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+Each view has a check of our own, and each check has a ``-broken`` twin that
+plants one fault in a copy and must see the check fail for that fault.
+
+==========================  ====================================================  ==============================
+target                      what must hold                                        planted fault
+==========================  ====================================================  ==============================
+``check-lef``               size equals the die, each pin equals the database's   ``vin_tvalid`` moved from M4
+                            port edge by edge and layer by layer, ``VDD`` and     to M6
+                            ``VSS`` equal the M9 straps, M1 to M7 obstructed
+``check-liberty``           OpenSTA reads each view, every port has the           the SS view written from the
+                            database's direction and clocks, and in a wrapper     SDC with ``set_driving_cell``
+                            each input's worst setup and hold slack and each
+                            output's worst setup slack lie within 2 ps of the
+                            database with its SPEF, both under the functional
+                            integration SDC
+``check-sdc``               each integration SDC reads against the final          ``vout_tuser`` misspelled
+                            netlist with no warning, and leaves no endpoint
+                            unconstrained, no output without a delay and no
+                            register without a clock
+==========================  ====================================================  ==============================
+
+The reset pins are left out of the slack comparison, because their bound
+ignores the clock latency and the model's arcs contain it. The timer also
+lists the reset synchronizers' first stage as unconstrained, because its
+only path starts at a port with a bound and no input delay. The SDC check
+counts such an endpoint as bounded when a path search ends there in that
+bound.
+
+On the database of the first clean build, every check passed except the
+output slacks of ``check-liberty``. The view's outputs are later than the
+database's under the same 10 fF load, by up to 29 ps at SS, 19 ps at TT and
+13 ps at FF, so the output arcs are pessimistic by that much and the check
+fails. The cause is not found yet. The input slacks agree within 0.01 ps at
+every corner.

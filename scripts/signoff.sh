@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Full sign-off: the flow to GDS with its ECO, the sign-off command on the
-# final database, and the project's own checks. Each step runs even after
+# final database, the project's own checks, and the hand-off views with
+# their checks. Each step runs even after
 # an earlier one failed, so that one run shows every miss.
 set -uo pipefail
 out=build/signoff_runs/full_steps
@@ -45,6 +46,13 @@ step check-floorplan make --no-print-directory check-floorplan
 step check-floorplan-broken make --no-print-directory check-floorplan-broken
 step check-targets make --no-print-directory check-targets
 step check-targets-broken make --no-print-directory check-targets-broken
+step handoff make --no-print-directory handoff
+step check-lef make --no-print-directory check-lef
+step check-lef-broken make --no-print-directory check-lef-broken
+step check-liberty make --no-print-directory check-liberty
+step check-liberty-broken make --no-print-directory check-liberty-broken
+step check-sdc make --no-print-directory check-sdc
+step check-sdc-broken make --no-print-directory check-sdc-broken
 
 grep -h "^SIGNOFF" "$out/signoff.out" 2>/dev/null
 if [ $failed -gt 0 ]; then
