@@ -92,7 +92,9 @@ only that corner's libraries loaded, with the routed database and its SPEF.
 A session with several corners would give every view the slow corner's
 clock-to-output delays. The session reads the functional SDC as sign-off
 does, but without ``set_driving_cell``, because the writer would add the
-clock port's driver (about 25 ps) to every arc. So the views model the
+clock port's driver (about 25 ps) to every arc, and without ``set_load``,
+because an output timed once with its load keeps it in the writer's table
+(checks below). So the views model the
 functional mode with ``scan_en`` at 0. Each input has a setup and a hold arc
 to its clock, each output a clock-to-output table over its load, and each
 clock pin its insertion delay as ``min_clock_tree_path`` and
@@ -160,9 +162,35 @@ only path starts at a port with a bound and no input delay. The SDC check
 counts such an endpoint as bounded when a path search ends there in that
 bound.
 
-On the database of the first clean build, every check passed except the
-output slacks of ``check-liberty``. The view's outputs are later than the
-database's under the same 10 fF load, by up to 29 ps at SS, 19 ps at TT and
-13 ps at FF, so the output arcs are pessimistic by that much and the check
-fails. The cause is not found yet. The input slacks agree within 0.01 ps at
+On the database of the first clean build, every check passes except the
+output slacks of ``check-liberty``. The input slacks agree within 0.01 ps at
 every corner.
+
+The outputs were first up to 29 ps later in the view than in the database at
+SS, because the 10 fF output load was counted twice. The functional SDC
+times the design while it is read (for the mean clock arrival), and once
+OpenSTA has timed an output net with its SPEF, a later ``set_load 0`` leaves
+the 10 fF in that net. The writer then took a clock-to-output delay that
+already held the load, and its table added the load again. The SDC that the
+views are written from now has no ``set_load`` at all.
+
+What remains is the output wire. The writer builds each output's load table
+from the driving cell's own table, so the view cannot show the delay of the
+wire between the output buffer and the pin, which grows with the load at its
+far end. Under 10 fF the view is early by 0.5 ps at an output with a short
+wire and by up to 4.6 ps at the longest. Over the 171 outputs at SS the
+difference follows the wire's added delay with a correlation of 0.997. This
+is a limit of ``write_timing_model``, so the check stays failed, and the
+level above should allow 5 ps on each path from the block's outputs.
+
+========  ===============================  ===============================
+corner    output slack, view minus         output slack, view minus
+          database, before (ps)            database, now (ps)
+========  ===============================  ===============================
+SS        -29.1 to -25.6                   +0.5 to +4.6, 48 beyond 2 ps
+TT        -18.6 to -16.6                   +0.4 to +4.0, 40 beyond 2 ps
+FF        -12.7 to -11.6                   +0.5 to +4.5, 29 beyond 2 ps
+========  ===============================  ===============================
+
+Before the change all 171 outputs were beyond 2 ps at every corner. The
+hold slacks of the outputs are not compared, as noted above.

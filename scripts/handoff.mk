@@ -41,9 +41,14 @@ handoff-spef: $(HANDOFF_FLOW)
 
 # Each corner in a session of its own, because a session with several
 # corners gives every view the slow corner's clock-to-output delays.
+# The model SDC loses set_driving_cell, which the writer would count into
+# every arc, and set_load. The SDC times the design as it is read, and once
+# OpenSTA has timed an output net's SPEF with 10 fF on its port, a later
+# set_load 0 leaves that load in the net. The writer would then count it in
+# the clock-to-output delay and again along its load table.
 handoff-liberty: handoff-spef
-	sed '/^set_driving_cell /d' flow/constraints/func.sdc > $(HANDOFF_WORK)/model_func.sdc
-	! grep -q set_driving_cell $(HANDOFF_WORK)/model_func.sdc
+	sed -e '/^set_driving_cell /d' -e '/^set_load /d' flow/constraints/func.sdc > $(HANDOFF_WORK)/model_func.sdc
+	! grep -qE 'set_driving_cell|set_load' $(HANDOFF_WORK)/model_func.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 		$(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_SPEF) \
 			HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model_func.sdc HANDOFF_LIB=$(HANDOFF_OUT)/dinuba_vie_$$corner.lib \
@@ -107,11 +112,15 @@ check-liberty:
 
 # The same at SS on a view written from an SDC that keeps set_driving_cell.
 # It must fail on the input slacks, by about the driver's delay, and keep
-# its ports and clocks.
+# its ports and clocks. Its raw view goes to a folder of its own, so that the
+# good SS view's stays.
 check-liberty-broken:
 	rm -rf $(CHECK_HANDOFF)/broken_liberty
 	mkdir -p $(CHECK_HANDOFF)/broken_liberty
-	$(HANDOFF_ENV) HANDOFF_CORNER=SS HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_MODEL_SDC=flow/constraints/func.sdc \
+	sed '/^set_load /d' flow/constraints/func.sdc > $(CHECK_HANDOFF)/broken_liberty/model_func.sdc
+	grep -q '^set_driving_cell ' $(CHECK_HANDOFF)/broken_liberty/model_func.sdc
+	$(HANDOFF_ENV) HANDOFF_WORK=$(CHECK_HANDOFF)/broken_liberty HANDOFF_CORNER=SS HANDOFF_SPEF=$(HANDOFF_SPEF) \
+		HANDOFF_MODEL_SDC=$(CHECK_HANDOFF)/broken_liberty/model_func.sdc \
 		HANDOFF_LIB=$(CHECK_HANDOFF)/broken_liberty/dinuba_vie_SS.lib \
 		$(HANDOFF_OPENROAD) scripts/handoff/liberty.tcl > $(CHECK_HANDOFF)/broken_liberty/liberty.log 2>&1
 	status=0; $(call check_liberty,SS,$(CHECK_HANDOFF)/broken_liberty/dinuba_vie_SS.lib,$(CHECK_HANDOFF)/broken_liberty/check) \

@@ -10,10 +10,9 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) 1
 source $::env(HANDOFF_MODEL_SDC)
 
-# The writer takes each output's clock-to-output delay as the session last
-# timed it and then adds the load along its table, so the SDC's output load
-# would count twice. The model is written with none.
-set_load 0 [all_outputs]
+# The model SDC carries no output load, because the writer adds the load
+# along its table. A set_load 0 here would not undo a load that the SDC had
+# already timed with an output net's SPEF.
 
 set raw $::env(HANDOFF_WORK)/dinuba_vie_$corner.raw.lib
 write_timing_model -library_name dinuba_vie_$corner -cell_name dinuba_vie $raw
