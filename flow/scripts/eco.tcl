@@ -60,8 +60,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-set margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
-
 # Repair in place, with new cells legalized among the routed ones
 remove_fillers
 global_route -start_incremental

@@ -59,4 +59,32 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 1026 "Removed the wires of $cleared nets of moved cells."
+
+# Supply pins of the scan enable tree
+# The tree's buffers are dont_touch, and global_connect skips such cells,
+# so they reached the routed database with their VDD and VSS pins on no
+# net. They are connected here with the mark lifted for the moment.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set unpowered 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unpowered
+    }
+  }
+}
+if {$unpowered} {
+  utl::error FLW 1027 "$unpowered supply pins are on no net."
+}
+utl::info FLW 1028 "Connected the supply pins of [llength $held] dont_touch cells."
 write_db $::env(RESULTS_DIR)/6_0_clock.odb
