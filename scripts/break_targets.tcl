@@ -7,7 +7,7 @@ set db [ord::get_db]
 set count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} continue
+  if {[$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
   if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} twin]} continue
   if {[incr count] % 2} continue
   set slvt [$db findMaster $twin]
