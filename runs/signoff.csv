@@ -1,18 +1,19 @@
 name,figure,value
 dinuba_vie,bench_cycles,66074
+dinuba_vie,bench_full_view_pixels_per_cycle,0.958
 dinuba_vie,bench_latency_cycles,28
 dinuba_vie,bench_miss_delay_cycles,135
 dinuba_vie,bench_pixels_per_cycle,0.986
-dinuba_vie,cell_area_um2,11155.4
+dinuba_vie,cell_area_um2,11205.5
 dinuba_vie,core_area_um2,25913.9
 dinuba_vie,die_area_um2,27336.5
 dinuba_vie,excepted_endpoints,1340
 dinuba_vie,exceptions,15
-dinuba_vie,hold_slack_ns,-0.000296
+dinuba_vie,hold_slack_ns,0.006006
 dinuba_vie,max_delays_ns,1.8
 dinuba_vie,period_ns,1
-dinuba_vie,power_mw,68.9591
-dinuba_vie,setup_slack_ns,0.019414
+dinuba_vie,power_mw,68.969
+dinuba_vie,setup_slack_ns,0.016913
 dinuba_vie,synth_cells,77677
 dinuba_vie,timed_endpoints,42202
-dinuba_vie,wire_length_um,366243
+dinuba_vie,wire_length_um,368321

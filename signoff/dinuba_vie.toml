@@ -168,3 +168,17 @@ top = "dinuba_vie_tb"
 files = ["tb/dinuba_vie_tb.sv", "tb/vie_tb_axi_mem.sv", "tb/vie_tb_axi_check.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=dram_holds"]
+
+# Hand-off views, kept in views/ and built by make handoff from the final
+# database
+[[rebuilt]]
+committed = "views/dinuba_vie.lef"
+built = "build/flow/handoff/dinuba_vie.lef"
+
+[[rebuilt]]
+committed = "views/dinuba_vie_*.lib"
+built = "build/flow/handoff/dinuba_vie_*.lib"
+
+[[rebuilt]]
+committed = "views/dinuba_vie_*.sdc"
+built = "build/flow/handoff/dinuba_vie_*.sdc"
