@@ -98,8 +98,9 @@ First review
      - The drop is judged with feed points on M9 at a stated pitch, and the
        integration notes give the block's figure.
      - ``make ir-estimate`` on the placed grid with bumps every 50 um
-       (1.63% on VDD), and the sign-off drop check of the first clean
-       build (2.80%)
+       (1.63% on VDD), the sign-off drop check of the first clean
+       build (2.80%), and of the clean build of d1f720b with M5 straps
+       over the macros (1.47%)
    * - R11
      - minor
      - A Gray pointer bit bounded at 1.0 ns could arrive after the next

@@ -3,24 +3,122 @@ Dinuba-VIE integration notes
 
 The processor places four copies of ``dinuba_vie``, one for each camera
 feed. Each copy is a flat ASAP7 hard macro with eight SRAM macros inside.
-This note lists what the level above must provide. The ports, registers and
-ordering rules are in the interface specification.
+This note gives what the level above needs to place, feed, clock and test
+it. The ports, registers and ordering rules are in the interface
+specification. Figures come from the clean build of d1f720b
+(runs, Closure of the first clean build) unless a line says otherwise.
 
-Clocks and resets
------------------
+Outline and pins
+----------------
+
+The die is 188.892 x 144.720 um (27,336.5 um2), with the core 2.16 um
+inside each edge. Signals use M2 to M7 inside the block, and the supply
+mesh fills M8 and M9 over all of it, so nothing of the processor may route
+over the block below M9. Every signal pin sits on the die edge.
+
+======  =====  ======  ===========================================================
+edge    layer  pins    order, as a share of the core edge
+======  =====  ======  ===========================================================
+west    M4     35      ``vin_*`` from 8% to 58% of the height, sorted by name
+east    M4     34      ``vout_*`` from 8% to 58% of the height, sorted by name
+north   M5     250     ``m_axi_r*`` 3% to 50%, ``m_axi_w*`` 54% to 74%,
+                       ``m_axi_ar*`` 76% to 86%, ``m_axi_aw*`` 86% to 96%,
+                       ``m_axi_b*`` 96% to 99%, each group sorted by name
+south   M5     21      from 5% to 95%: chains 0 to 2 (``scan_in``, ``scan_out``
+                       side by side), ``clk_core``, ``rst_core_n``, ``scan_en``,
+                       chains 3 to 5, ``clk_fabric``, ``rst_fabric_n``, chains 6
+                       and 7
+======  =====  ======  ===========================================================
+
+Within a group the pins are spread evenly on the layer's tracks, about
+2.0 um apart on the west edge, 2.1 um on the east, 1.2 um for
+``m_axi_r*``, 0.5 um for ``m_axi_w*``, 0.36 um for ``m_axi_ar*`` and
+``m_axi_aw*``, 0.94 um for ``m_axi_b*`` and 7.9 um on the south edge. Each
+pin is 0.192 um deep. The abstract LEF (below) gives every pin's shape.
+
+M4 runs east to west and M5 north to south, so each pin leaves the block
+on its preferred direction. The orientations ``R0`` and ``MY`` keep that
+true and keep the AXI4 edge to the north, which the interconnect reaches;
+``MY`` swaps the video edges, so two copies can face each other across
+one channel. ``MX`` and ``R180`` put the AXI4 edge to the south and are
+usable where the interconnect runs there. A rotation by 90 degrees turns
+every pin across its layer's direction and must not be used.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide,
+a pair every 5.4 um, running north to south over the whole die. The level
+above connects to them from its own bumps or top metal. The static drop is
+judged with feed points on those straps as the processor's bump array gives
+them: a 16 um bump every 50 um in both directions for each rail, the other
+rail's bumps in the middle of its squares, the array centred on the die
+(specification, section Power grid and clocks). With those points the
+sign-off drop check gave 1.47% (10.3 mV) on VDD and 0.86% (6.0 mV) on VSS
+at 68.97 mW on the workload at TT. The
+drop adds across levels, so the block takes 1.47% of the 3% budget
+and leaves 1.53% to the processor's grid and bumps.
+
+The macros carry no power in their Liberty at the rate they run, so the
+power figure counts for each macro its Liberty power (about 31 mW for the
+eight) plus the specification's 1.5 mW for a bank and 1.0 mW for a line
+buffer. The SRAM share of the figure is therefore pessimistic, and so is
+the drop near the macros, where it is largest.
+
+Clocks
+------
 
 ``clk_core`` runs at 1.0 GHz and ``clk_fabric`` at 800 MHz, with no phase
 relation between them. Both enter on the south edge. The block's own
 crossings are closed inside it, so the level above needs no exception
-between the two clocks at the block's pins.
+between the two clocks at the block's pins. The processor's tree should
+reach each clock pin early by the block's insertion delay:
+
+==============  ======  ===================  ===========
+clock           corner  mean insertion (ps)  skew (ps)
+==============  ======  ===================  ===========
+``clk_core``    SS      278.6                29.7
+``clk_core``    FF      164.4                25.5
+``clk_fabric``  SS      193.6                26.5
+``clk_fabric``  FF      114.9                22.3
+==============  ======  ===================  ===========
+
+The insertion is the mean of the registers' clock arrivals from the pin,
+and the skew their spread, from the targets check on the final database
+with sign-off's parasitics. The Liberty views give the range of arrivals at
+each corner as clock tree arcs.
+
+Resets
+------
 
 ``rst_core_n`` and ``rst_fabric_n`` are asynchronous, active low, and may be
-asserted independently. Hold each low for at least two cycles of its clock.
-The fabric reset must also reset the interconnect port that the block's
-AXI4 master connects to, so that every transaction outstanding on that port
-is cancelled. The block keeps no record of such transactions across the
-reset, and read data of a cancelled burst would otherwise be taken as the
-data of a new request.
+asserted independently, each domain alone. Hold each low for at least two
+cycles of its clock. The fabric reset must also reset the interconnect port
+that the block's AXI4 master connects to, so that every transaction
+outstanding on that port is cancelled. The block keeps no record of such
+transactions across the reset, and read data of a cancelled burst would
+otherwise be taken as the data of a new request. The pins are bounded to
+1.0 ns from the pin to each synchronizer's first stage.
+
+Port budgets
+------------
+
+Each port's budget is counted from the mean clock arrival at the block's
+registers (interface specification, section Timing budgets):
+
+============================  ============  ==================
+interface                     budget        mode
+============================  ============  ==================
+video in (``vin_*``)          400 ps        ``func``
+video out (``vout_*``)        450 ps        ``func``
+AXI4 master (``m_axi_*``)     600 ps        ``func``
+scan ports                    500 ps        ``func``
+every port                    4.0 ns        ``shift``
+============================  ============  ==================
+
+Every port is registered in a flop near its pin, so the level above has the
+rest of each cycle for its wires and logic. Inputs are timed with a
+``BUFx2_ASAP7_75t_L`` driver and outputs with a 10 fF load.
 
 Memory
 ------
@@ -31,26 +129,33 @@ history over one 64-bit AXI4 port with 2-bit IDs. The texture needs up to
 2 MB at the largest frame. The two regions must not overlap. With 80 ns of
 read and write latency the sustained workload keeps its rate.
 
+The SRAM views exist at the typical corner only. Sign-off times them with a
+derate of 10% either way, twice the cells' 5%, and every figure that rests
+on them is an estimate.
+
 Test
 ----
 
-Scan shift runs at 100 MHz with ``scan_en`` high. There are eight chains.
-Chains 0 to 5 are clocked by ``clk_core`` and chains 6 and 7 by
-``clk_fabric``. ASAP7's scan flops have only an inverted output, so a chain
-inverts the data at each flop, and the pattern tool must know the chain's
-inversion parity.
+Scan shift runs at 100 MHz with ``scan_en`` high, in the ``shift`` mode.
+Every flop is a scan flop, and ``scan_en`` also opens the clock gates.
 
-Power
------
+=======  ==============  ======  ==========
+chain    clock           flops   inverting
+=======  ==============  ======  ==========
+0        ``clk_core``    1,457   yes
+1        ``clk_core``    1,458   no
+2        ``clk_core``    1,458   no
+3        ``clk_core``    1,457   yes
+4        ``clk_core``    1,458   no
+5        ``clk_core``    1,458   no
+6        ``clk_fabric``  695     yes
+7        ``clk_fabric``  696     no
+=======  ==============  ======  ==========
 
-The supply pins are the M9 straps of the block's grid. The static drop is
-judged with feed points on M9 at a stated pitch, as the processor's grid
-feeds the block: 16 um bumps every 50 um for each rail, interleaved, as the
-specification (section Power grid and clocks) describes. With those points
-the sign-off drop check gave 2.80% (19.6 mV) of the supply at 69.0 mW on the
-workload, in the first clean build. The processor's own drop to those
-points adds to it, so the block leaves only 0.2% of the 3% budget to the
-level above, and that figure rests on estimated SRAM power.
+ASAP7's scan flops have only an inverted output, so a chain inverts the data
+at each flop, and the pattern tool must know each chain's parity, as the
+table gives it. The lengths and parities come from the final database
+(``make scan-sim``), which shifts a pattern through every chain.
 
 Hand-off views
 --------------
@@ -103,14 +208,14 @@ leakage is the sum over the cells at that corner, and the SRAMs' share of it
 rests on their typical-only view, so it is an estimate.
 
 The insertion delays (rise, from the clock pin to the registers) and the
-leakage of the views built from the first clean build are:
+leakage of the views built from the clean build of d1f720b are:
 
 ======  ====================  ======================  ============
 corner  ``clk_core`` (ps)     ``clk_fabric`` (ps)     leakage (mW)
 ======  ====================  ======================  ============
-SS      217 to 280            137 to 175              1.95
-TT      163 to 217            106 to 140              1.13
-FF      131 to 180            88 to 119               1.08
+SS      220 to 279            138 to 171              1.95
+TT      164 to 216            107 to 136              1.13
+FF      132 to 179            89 to 115               1.08
 ======  ====================  ======================  ============
 
 Note that a model carries one clock-to-output delay, the latest, for setup
@@ -162,8 +267,8 @@ only path starts at a port with a bound and no input delay. The SDC check
 counts such an endpoint as bounded when a path search ends there in that
 bound.
 
-On the database of the first clean build, every check passes except the
-output slacks of ``check-liberty``. The input slacks agree within 0.01 ps at
+On the database of the clean build of d1f720b, every check passes except
+the output slacks of ``check-liberty``. The input slacks agree within 0.01 ps at
 every corner.
 
 The outputs were first up to 29 ps later in the view than in the database at
@@ -181,7 +286,10 @@ far end. Under 10 fF the view is early by 0.5 ps at an output with a short
 wire and by up to 4.6 ps at the longest. Over the 171 outputs at SS the
 difference follows the wire's added delay with a correlation of 0.997. This
 is a limit of ``write_timing_model``, so the check stays failed, and the
-level above should allow 5 ps on each path from the block's outputs.
+level above should allow 5 ps on each path from the block's outputs. The
+table is from the first clean build's database, on which the change was
+made. On the clean build of d1f720b the largest differences were 4.45 ps
+at SS, 4.00 ps at TT and 4.67 ps at FF.
 
 ========  ===============================  ===============================
 corner    output slack, view minus         output slack, view minus

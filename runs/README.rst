@@ -23,11 +23,21 @@ clean clone         22b5ee1   placement   -0.1       -0.1        n/a   n/a      
 current RTL         13a71c6*  global      -0.8       -2.5        +9.9  0         n/a    n/a        route_first_pass.rst
 current RTL         13a71c6*  routed      +17.0      0           +1.7  0         0      11,148     route_first_pass.rst
 clean build         336471a   ECO         +19.4      0           -0.3  0         0      11,155     signoff_first_clean.rst
+grid, scan tree     727b40c*  global      -1.9       -7.5        +7.0  0         n/a    n/a        signoff_closure.rst
+clean build         b574147   global      -1.1       -5.8        +9.4  0         n/a    n/a        signoff_closure.rst
+clean build         b574147   ECO         +16.9      0           +6.0  0         0      11,205     signoff_closure.rst
+clean build         d1f720b   ECO         +16.9      0           +6.0  0         0      11,205     signoff_closure.rst
 ==================  ========  ==========  =========  ==========  ====  ========  =====  =========  ==========================
 
 Area is the standard-cell area without taps and macros. A star marks a run
-of the working tree whose flow inputs differ from that commit in one
-constraint pattern, as its record says.
+of the working tree whose flow inputs differ from that commit, as its
+record says: for 13a71c6 in one constraint pattern, and for 727b40c by the
+placement stage's false path on ``scan_en``, which came in 4da1538. The
+first ECO row of b574147 failed sign-off on the scan enable tree's supply
+pins, and the row of d1f720b is the same build with the ECO fixed, which
+passed.
 
 The static drop of the placed grid of a809642 is estimated in
 ir_estimate_place.rst (1.63% on VDD, 1.36% on VSS, bumps every 50 um).
+
+Release 1.0 and what ran for it are in release_1.0.rst.
