@@ -110,7 +110,8 @@ check-floorplan-broken: place
 	BREAK_IN=$(RESULTS)/3_place.odb BREAK_OUT=$(BROKEN)/3_place.odb \
 		openroad -no_init -no_splash -exit scripts/break_floorplan.tcl
 	! CHECK_ODB=$(BROKEN)/3_place.odb CHECK_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
-		CHECK_CONFIG=$(BROKEN)/config.mk $(CHECK)
+		CHECK_CONFIG=$(BROKEN)/config.mk $(CHECK) > $(BROKEN)/check.log
+	grep -q "^FAIL supply pins: 1 supply pins" $(BROKEN)/check.log
 	@echo "The check failed on the broken copy, as it must"
 
 # The same check on the final database, with the targets that the sign-off

@@ -30,4 +30,12 @@ while {1} {
 }
 $driver rename "broken.meta_q"
 
+# A buffer whose VDD pin is on no net
+foreach inst [$block getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    [$inst findITerm VDD] disconnect
+    break
+  }
+}
+
 write_db $::env(BREAK_OUT)

@@ -445,6 +445,24 @@ dict for {domain counts} $lengths {
   check "balance $domain" [expr {$spread <= 1}] "chain lengths $counts"
 }
 
+# Supply pins
+# Every cell's VDD and VSS must be on a supply net of their kind. Cells
+# added after the grid, such as repair and tree buffers, need a new
+# global_connect, which skips dont_touch cells.
+set unpowered {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check "supply pins" [expr {[llength $unpowered] == 0}] \
+  "[llength $unpowered] supply pins on no supply net of their kind[expr {[llength $unpowered] ? ": [lrange $unpowered 0 4]" : ""}]"
+
 # Vt mix and clock trees of a finished database
 if {[info exists ::env(CHECK_TARGETS)]} {
   source [file join [file dirname [info script]] check_targets.tcl]

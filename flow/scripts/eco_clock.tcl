@@ -60,10 +60,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1026 "Removed the wires of $cleared nets of moved cells."
 
-# Supply pins of the scan enable tree
-# The tree's buffers are dont_touch, and global_connect skips such cells,
-# so they reached the routed database with their VDD and VSS pins on no
-# net. They are connected here with the mark lifted for the moment.
+# Supply pins of dont_touch cells
+# global_connect skips dont_touch cells, such as the scan enable tree's
+# buffers, so any that reach the ECO with a supply pin on no net are
+# connected here with the mark lifted for the moment.
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {

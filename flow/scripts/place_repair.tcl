@@ -18,6 +18,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 utl::info FLW 1001 "Placement violations after repair [check_placement -verbose]."
+
+# Supply pins of the cells that repair added
+global_connect
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] place_timing.tcl]

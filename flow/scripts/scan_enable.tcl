@@ -140,6 +140,10 @@ dict for {domain domain_loads} $loads {
 foreach root $roots {
   [lindex $root 0] connect $port_net
 }
+
+# global_connect skips dont_touch cells, so the buffers get their supply
+# pins before they are marked.
+global_connect
 foreach object $::scan_tree {
   $object setDoNotTouch 1
 }
