@@ -275,9 +275,9 @@ Checks of our own
 -----------------
 
 The sign-off command covers the benches on RTL and netlists, coverage,
-mutants, equivalence, crossings, timing, layout and the decks. We run four
-short checks of our own beside it, and each has a target that plants a
-fault in a copy and must see the check fail.
+mutants, equivalence, crossings, timing, layout and the decks. We run short
+checks of our own beside it, and each has a target that plants a fault in a
+copy and must see the check fail.
 
 =========================  =================================================  ==========================
 target                     what it checks                                     planted fault
@@ -286,7 +286,8 @@ target                     what it checks                                     pl
                            control output is unknown after reset              ``m_axi_arvalid``
 ``make check-floorplan``   placed design against the floorplan and scan       turned bank, pin on the
                            targets (utilization, keep-outs, pin sides, macro  wrong edge, chain ending
-                           orientation, chains and their ends, layers)        on a synchronizer, M8
+                           orientation, chains and their ends, layers), and   on a synchronizer, M8,
+                           every supply pin on a supply net                   a buffer's VDD on no net
 ``make check-targets``     final database: the same, plus SLVT share and      SLVT cells, a video
                            each clock's skew and insertion delay at both      output on the south edge
                            corners from sign-off's SPEF
@@ -294,6 +295,16 @@ target                     what it checks                                     pl
                            mode through all eight chains, against each
                            chain's length, clock and inversion in the
                            database
+``make bench-faults``      the testbench's own checks of write holds, reset   three cases with one
+                           phases and the full-view rate                      control word changed
+``make check-lef``         the abstract LEF's size and pins against the       ``vin_tvalid`` on M6
+                           database, edge by edge and layer by layer
+``make check-liberty``     each Liberty view's ports, clocks and port         a view written with
+                           slacks against the database with its SPEF          ``set_driving_cell``
+``make check-sdc``         each integration SDC against the final netlist:    ``vout_tuser`` misspelled
+                           no unmatched name, no unconstrained endpoint
+``make unit-size``         every synthesized module belongs to a unit and     the smoother renamed
+                           the units add up to the netlist
 =========================  =================================================  ==========================
 
 The scan simulation runs the netlist with cell models that Yosys builds from
