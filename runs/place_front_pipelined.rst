@@ -3,7 +3,7 @@ Placement with the eleven-stage front
 
 Made from commit a809642 by ``make place`` (synthesis, floorplan, placement
 and the setup repair stage) in 9 minutes on 8 threads. This is the placed
-design that the milestone's timing figure rests on.
+design that the placement timing figure of the RTL rests on.
 
 .. image:: place_front_pipelined.png
 
