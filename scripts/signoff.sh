@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Full sign-off: the flow to GDS with its ECO, the sign-off command on the
-# final database, the project's own checks, and the hand-off views with
-# their checks. Each step runs even after
+# final database, the hand-off views, the project's own checks and the
+# views' checks. Each step runs even after
 # an earlier one failed, so that one run shows every miss.
 set -uo pipefail
 out=build/signoff_runs/full_steps
@@ -37,6 +37,9 @@ signoff_full() {
 }
 
 step flow make --no-print-directory eco
+# The views come before the sign-off command, whose rebuilt check holds the
+# committed views to these fresh ones.
+step handoff make --no-print-directory handoff
 step signoff signoff_full
 step scan-sim make --no-print-directory scan-sim
 step scan-sim-broken make --no-print-directory scan-sim-broken
@@ -46,7 +49,6 @@ step check-floorplan make --no-print-directory check-floorplan
 step check-floorplan-broken make --no-print-directory check-floorplan-broken
 step check-targets make --no-print-directory check-targets
 step check-targets-broken make --no-print-directory check-targets-broken
-step handoff make --no-print-directory handoff
 step check-lef make --no-print-directory check-lef
 step check-lef-broken make --no-print-directory check-lef-broken
 step check-liberty make --no-print-directory check-liberty
