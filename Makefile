@@ -269,3 +269,4 @@ clean:
 
 include scripts/unit_size.mk
 include scripts/handoff.mk
+include eco/clip/clip.mk
