@@ -270,3 +270,4 @@ clean:
 include scripts/unit_size.mk
 include scripts/handoff.mk
 include eco/clip/clip.mk
+include eco/clip/checks.mk

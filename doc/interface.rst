@@ -55,6 +55,14 @@ port               dir    width   description
 ``vout_tready``    in     1       beat taken when high with ``vout_tvalid``
 =================  =====  ======  ==========================================================
 
+From release 1.1, each component of ``vout_tdata`` (Y in bits 9:0, Cb in
+19:10, Cr in 29:20) lies in 4 to 1019 on every beat, because SDI reserves
+the codes 0 to 3 and 1020 to 1023 for its timing reference signals. A value
+below 4 leaves as 4 and one above 1019 as 1019, in frame or out of frame,
+mixed or passed through. The flags, the latency and the rate are those of
+release 1.0, which passes reserved input codes through and can emit them.
+The specification's section Output codes gives the rule in full.
+
 Memory, AXI4 master (north edge, ``clk_fabric``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -225,4 +233,5 @@ figure              value      source
 
 After a core reset ends, ``vin_tready`` rises two cycles after the
 synchronized reset. Pixels that arrive before the first start of frame
-after a reset are out of frame and pass unchanged.
+after a reset are out of frame and pass unchanged, apart from the output
+code clip of release 1.1.

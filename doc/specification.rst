@@ -74,7 +74,8 @@ Video
 A pixel is 10-bit YCbCr 4:4:4, packed as Cr in ``tdata[29:20]``, Cb in
 ``tdata[19:10]`` and Y in ``tdata[9:0]``. Values are unsigned, 0 to 1023.
 The block does not clip video to the legal range. Each value passes
-unchanged where no graphic is mixed.
+unchanged where no graphic is mixed, except that from release 1.1 the
+output never carries the codes that SDI reserves (see Output codes).
 
 Texels
 ~~~~~~
@@ -373,6 +374,29 @@ for each of Y, Cb and Cr, with ``G`` the graphic's component and ``V`` the
 video's. A transparent graphic (all zero) leaves the video exactly
 unchanged, and so does a fully occluded pixel (``m`` = 1023). An opaque
 white texel over white video stays white at every opacity.
+
+Output codes
+------------
+
+The output stream goes onto SDI, which reserves the 10-bit codes 0 to 3 and
+1020 to 1023 for its timing reference signals. From release 1.1, every
+component (Y, Cb and Cr) of every output beat lies in 4 to 1019. A value
+below 4 leaves as 4 and a value above 1019 leaves as 1019, whether the pixel
+is in frame or not and whether it was mixed or passed through. For example,
+a pixel out of frame with Y = 2, Cb = 1023 and Cr = 600 leaves as Y = 4,
+Cb = 1019 and Cr = 600.
+
+The clip is the last step before the port. The key, the matte and its
+history see the input video, and the mix is computed as above. Where this
+document says that video passes unchanged, that holds before the clip.
+Flags, latency and throughput are not affected.
+
+Release 1.0 has no clip and can emit the reserved codes. Pixels out of
+frame, a transparent graphic and a fully occluded pixel pass the input video
+unchanged, so a reserved input code leaves as it came. A mix under a nearly
+full matte stays close to the video and can land on a reserved code too,
+and a graphic whose color exceeds its alpha (additive light) over bright
+video saturates the mix at 1023.
 
 Matte history
 -------------

@@ -315,6 +315,128 @@ on the wrong clock corrupts its chain. It has no unknown values (flops start
 from random state instead), no capture cycle and no timing, so hold on the
 scan paths is left to the sign-off timing in shift mode.
 
+Release 1.1: output codes
+-------------------------
+
+The clip ECO of release 1.1 holds every output component to 4 to 1019 (see
+Output codes in the specification). Its RTL, model and test changes are
+patches in ``eco/clip/``, and ``make clip-src`` applies them in name order
+to a copy in ``build/clip/src``, generates the copy's cases with the patched
+model and points the copy's design description into it. The bench reads its
+cases from the folder that ``+cases=`` names, so every run of the copy is
+given the copy's cases. Nothing generated is committed.
+
+The patched model clips each component of every output beat as its last
+step, and its own examples gain one of the rule, run by ``make clip-bench``.
+The sign-off command judges only the main bench's twelve runs in its bench
+check, and an extra bench counts for coverage and mutants alone. The copy's
+main bench therefore gives the slot of ``texchange`` to the new run
+``clip``, and ``texchange`` joins ``dram_holds`` in the extra bench. It
+exercises the generations of the texture cache, which the ECO does not
+touch.
+
+``clip`` has frames of 64 x 16 pixels, 25% output back-pressure and 13%
+input starvation, 7,586 beats in all. In each part below, Y, Cb and Cr each
+take all 1,024 codes over 1,024 pixels, in three different orders. Every
+line of frames 0 to 4 has eight more pixels past the frame width, and each
+frame two more lines past its height, with codes 0 to 5 and 1018 to 1023 in
+each component. Frames 0 and 1 pass the video, and frames 2 to 4 mix it
+with the graphic.
+
+======================  ===============================================  =========  =========
+part                    how the reserved codes are reached               pixels     changed
+======================  ===============================================  =========  =========
+before the first start  input codes out of frame                         1,024      22
+of frame
+frame 0                 input codes under a transparent graphic          1,024      22
+frame 1                 input codes under an opaque graphic and a full   1,024      22
+                        matte (1023)
+frame 2                 a glow texel (255, 0, 255, 0) added to the       1,024      696
+                        video with no matte, where the mix saturates
+frame 3                 a glow texel (255, 255, 0, 0) likewise, whose    1,024      829
+                        Cb (negative) clamps at 0 before the mix
+frame 4                 opaque black under a matte of 1020, which keeps  1,024      16
+                        3/1024 of the graphic, so that the mix lands
+                        on 0 to 3 and 1020 to 1023
+past width and height   input codes out of frame, frames 0 to 4          5 x 272    1,279
+======================  ===============================================  =========  =========
+
+The last column counts the beats whose expected output the clip changes,
+2,886 of 7,504. In frame 2 the mix exceeds 1019 in 253, 349 and 411 pixels
+for Y, Cb and Cr, and in frame 3 in 817, 4 and 45. In frame 4 it gives 4, 3
+and 3 pixels below 4 and 1, 3 and 3 above 1019. A glow texel has color above
+its alpha, as premultiplied graphics use for additive light, and only such a
+texel saturates the mix. With color no larger than alpha the unclamped mix
+never exceeds 1023, which we checked over every alpha and visibility at the
+largest color and video.
+
+Of the old runs, only ``regmap`` changes, in 10 of its 33,792 expected
+beats, where random video under the opaque graphic leaves above 1019. Every
+other case of the copy equals release 1.0's.
+
+Release 1.0 against the clip cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clip-bench-on-release-1.0`` runs the copy's bench and cases on
+release 1.0's RTL (``rtl/``). It passes only when the sign-off command's
+bench check fails on exactly the runs whose expected output the clip
+changes, and each of them first on a beat whose flags match and whose data
+is the expected data before the clip. Its run on the copy above gave:
+
+==============  =======================================================================
+run             result on release 1.0
+==============  =======================================================================
+``clip``        fails at expected beat 0 (core cycle 44), the first pixel before the
+                first start of frame: ``2bc00c00`` (Y 0, Cb 3) for ``2bc01004``
+``regmap``      fails at expected beat 19,044 (core cycle 31,622): ``25a0affc`` (Y 1020)
+                for ``25a0affb``
+the other ten   pass
+==============  =======================================================================
+
+The bench stops a run at its tenth error, so only the first part of
+``clip`` is seen to fail. That each later part differs from release 1.0
+follows from the model, which is bit-exact with release 1.0 on the old
+cases (the changed column above). The extra bench is not run by the bench
+check, and its cases are the same as release 1.0's.
+
+Function run of the copy
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clip-function`` builds the copy and runs the sign-off command's
+lock, design, bench, mutants and coverage checks on it. On e9bb5cd with
+the model and bench patches of ``eco/clip/`` applied, it gave SIGNOFF
+PARTIAL with these figures (``build/signoff_runs/clip_function``):
+
+=======================  ================  ==================
+figure                   release 1.1 copy  bar
+=======================  ================  ==================
+mutants, all modules     26 of 30          26
+mutants, control logic   18 of 20          14
+lines                    98.97%            90%
+branches                 98.31%            90%
+=======================  ================  ==================
+
+The survivors are the six of release 1.0 under new numbers, and the
+arguments above hold for them unchanged: the read enable of the second
+incoming line buffer (4), bit 0 of the temporal blend's sum (7), the column
+counter's reset value (9), the overflow flag of the outgoing line FIFO (20),
+the AXI master's turn flag (106) and the writer's last-beat register (107).
+No mutant of the default draw falls in the new clip logic, nor did one with
+seeds 2 and 3, so the strength of ``clip`` against such mutants rests on its
+stimulus. Before the first start of frame and in frames 0 and 1, every code
+reaches the clip in every component, so a changed bound, comparison or
+selection of the clip that alters any output beat shows as a mismatch. Seed
+3 left a survivor in the graphic's lower clamp before the mix
+(``vie_composite``), which no run reached. Frame 3 of ``clip`` was added for
+it, and seed 3 then caught it (19 of 20 in control logic). The upper clamp
+of the conversion stays unreached, because no 8-bit texel converts above
+960.
+
+CI runs ``make clip-bench``, which builds the copy, runs the copy's model
+examples and then the lock, design and bench checks, in 56 s. The failing twin on release 1.0 and the function run with
+mutants take 55 s and 4.7 minutes and run outside CI. Gate-level runs of
+the copy belong to the ECO's full sign-off and were not run here.
+
 Known weaknesses
 ----------------
 

@@ -34,6 +34,7 @@ signoff_step() {
 step model-check make --no-print-directory model-check
 step function signoff_step build/ci/function.out make --no-print-directory function
 step bench-faults make --no-print-directory bench-faults
+step clip-bench signoff_step build/ci/clip-bench.out make --no-print-directory clip-bench
 step elaborate-k12 make --no-print-directory elaborate-k12
 step xcheck make --no-print-directory xcheck
 step xcheck-broken make --no-print-directory xcheck-broken

@@ -1,0 +1,19 @@
+# Own checks of release 1.1 on the clip ECO's final database, with the same
+# scripts as release 1.0. Their failing twins run on release 1.0's database.
+
+CLIP_SIGNOFF_OUT = $(SIGNOFF_OUT)/clip_full
+
+.PHONY: clip-scan-sim clip-xcheck clip-check-targets
+
+clip-scan-sim:
+	scripts/scan_sim.sh $(CLIP_RESULTS)/6_final.v $(CLIP_RESULTS)/6_final.odb $(CLIP)/scan
+
+clip-xcheck: clip-src
+	scripts/xcheck.sh $(CLIP_SRC)/rtl $(CLIP)/xcheck
+
+# Floorplan, scan and the targets that the sign-off command does not
+# measure, with the parasitics of the ECO's sign-off run
+clip-check-targets:
+	$(MAKE) --no-print-directory check-targets TARGETS_ODB=$(CLIP_RESULTS)/6_final.odb \
+		TARGETS_SDC=$(CLIP_RESULTS)/6_final.sdc TARGETS_DIR=$(CLIP)/targets \
+		TARGETS_SPEF=$(abspath $(CLIP_SIGNOFF_OUT))/parasitics
