@@ -13,10 +13,12 @@ HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK
 # The flow runs first only when the views come from its own final database
 HANDOFF_FLOW = $(if $(filter $(ECO_RESULTS)/6_final.odb,$(HANDOFF_ODB)),eco)
 
-.PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-spef handoff-liberty handoff-sdc handoff-views \
+.PHONY: handoff-release handoff-gds handoff-lef handoff-netlist handoff-spef handoff-liberty handoff-sdc handoff-views \
 	check-handoff check-lef check-lef-broken check-liberty check-liberty-broken check-sdc check-sdc-broken
 
-handoff: handoff-gds handoff-lef handoff-netlist handoff-spef handoff-liberty handoff-sdc
+# The views of the database that HANDOFF_ODB names, release 1.0's final one
+# unless given. make handoff builds both releases' views.
+handoff-release: handoff-gds handoff-lef handoff-netlist handoff-spef handoff-liberty handoff-sdc
 
 handoff-gds: $(HANDOFF_FLOW)
 	mkdir -p $(HANDOFF_OUT)
@@ -62,11 +64,13 @@ handoff-sdc:
 	done
 
 # The views that the repository keeps
-handoff-views: handoff
-	mkdir -p views
-	cp $(HANDOFF_OUT)/dinuba_vie.lef views/
-	cp $(addprefix $(HANDOFF_OUT)/dinuba_vie_,$(addsuffix .lib,$(HANDOFF_CORNERS))) views/
-	cp $(addprefix $(HANDOFF_OUT)/dinuba_vie_,$(addsuffix .sdc,$(HANDOFF_MODES))) views/
+HANDOFF_VIEWS ?= views
+
+handoff-views: handoff-release
+	mkdir -p $(HANDOFF_VIEWS)
+	cp $(HANDOFF_OUT)/dinuba_vie.lef $(HANDOFF_VIEWS)/
+	cp $(addprefix $(HANDOFF_OUT)/dinuba_vie_,$(addsuffix .lib,$(HANDOFF_CORNERS))) $(HANDOFF_VIEWS)/
+	cp $(addprefix $(HANDOFF_OUT)/dinuba_vie_,$(addsuffix .sdc,$(HANDOFF_MODES))) $(HANDOFF_VIEWS)/
 
 # Checks of the built views
 CHECK_HANDOFF = $(HANDOFF_OUT)/check

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Full sign-off: the flow to GDS with its ECO, the sign-off command on the
-# final database, the hand-off views, the project's own checks and the
-# views' checks. Each step runs even after
-# an earlier one failed, so that one run shows every miss.
+# Full sign-off of release 1.0 and of release 1.1, the functional ECO clip
+# on release 1.0's final database. For each: the flow, the hand-off views,
+# the sign-off command, the project's own checks and the views' checks.
+# Each step runs even after an earlier one failed, so that one run shows
+# every miss.
 set -uo pipefail
 out=build/signoff_runs/full_steps
 mkdir -p "$out"
@@ -27,20 +28,20 @@ step() {
   fi
 }
 
-# Only SIGNOFF PASS is a pass here
+# Only SIGNOFF PASS is a pass here. $1 configuration, $2 run folder
 signoff_full() {
-  local args=(run signoff/dinuba_vie.toml -j "$jobs" --out build/signoff_runs/full)
+  local args=(run "$1" -j "$jobs" --out "build/signoff_runs/$2")
   [ "$record" = 1 ] && args+=(--record)
-  signoff "${args[@]}" > "$out/signoff.out" 2>&1
-  cat "$out/signoff.out"
-  grep -q "^SIGNOFF PASS" "$out/signoff.out"
+  signoff "${args[@]}" > "$out/$2.out" 2>&1
+  cat "$out/$2.out"
+  grep -q "^SIGNOFF PASS" "$out/$2.out"
 }
 
 step flow make --no-print-directory eco
 # The views come before the sign-off command, whose rebuilt check holds the
 # committed views to these fresh ones.
-step handoff make --no-print-directory handoff
-step signoff signoff_full
+step handoff make --no-print-directory handoff-release
+step signoff signoff_full signoff/dinuba_vie.toml full
 step scan-sim make --no-print-directory scan-sim
 step scan-sim-broken make --no-print-directory scan-sim-broken
 step xcheck make --no-print-directory xcheck
@@ -56,7 +57,17 @@ step check-liberty-broken make --no-print-directory check-liberty-broken
 step check-sdc make --no-print-directory check-sdc
 step check-sdc-broken make --no-print-directory check-sdc-broken
 
-grep -h "^SIGNOFF" "$out/signoff.out" 2>/dev/null
+# Release 1.1
+step clip-bench-on-release-1.0 make --no-print-directory clip-bench-on-release-1.0
+step clip-flow make --no-print-directory clip-eco
+step clip-handoff make --no-print-directory clip-handoff
+step clip-signoff signoff_full signoff/dinuba_vie_clip.toml clip_full
+step clip-scan-sim make --no-print-directory clip-scan-sim
+step clip-xcheck make --no-print-directory clip-xcheck
+step clip-check-targets make --no-print-directory clip-check-targets
+step clip-check-handoff make --no-print-directory clip-check-handoff
+
+grep -h "^SIGNOFF" "$out/full.out" "$out/clip_full.out" 2>/dev/null
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi

@@ -182,3 +182,17 @@ plusargs = [
 ]
 
 # Layout: what the ECO keeps of release 1.0
+
+# Hand-off views of release 1.1, kept in views/release_1.1 and built by
+# make clip-handoff from the ECO's final database
+[[rebuilt]]
+committed = "views/release_1.1/dinuba_vie.lef"
+built = "build/clip/handoff/dinuba_vie.lef"
+
+[[rebuilt]]
+committed = "views/release_1.1/dinuba_vie_*.lib"
+built = "build/clip/handoff/dinuba_vie_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1.1/dinuba_vie_*.sdc"
+built = "build/clip/handoff/dinuba_vie_*.sdc"

@@ -17,3 +17,21 @@ clip-check-targets:
 	$(MAKE) --no-print-directory check-targets TARGETS_ODB=$(CLIP_RESULTS)/6_final.odb \
 		TARGETS_SDC=$(CLIP_RESULTS)/6_final.sdc TARGETS_DIR=$(CLIP)/targets \
 		TARGETS_SPEF=$(abspath $(CLIP_SIGNOFF_OUT))/parasitics
+
+# Hand-off views of release 1.1, from the ECO's final database, apart from
+# release 1.0's
+CLIP_HANDOFF = HANDOFF_ODB=$(CLIP_RESULTS)/6_final.odb HANDOFF_GDS=$(CLIP_RESULTS)/6_final.gds \
+	HANDOFF_OUT=$(abspath $(CLIP))/handoff HANDOFF_VIEWS=views/release_1.1
+
+.PHONY: handoff clip-handoff clip-handoff-views clip-check-handoff
+
+handoff: handoff-release clip-handoff
+
+clip-handoff: clip-eco
+	$(MAKE) --no-print-directory handoff-release $(CLIP_HANDOFF)
+
+clip-handoff-views: clip-eco
+	$(MAKE) --no-print-directory handoff-views $(CLIP_HANDOFF)
+
+clip-check-handoff:
+	$(MAKE) --no-print-directory check-handoff $(CLIP_HANDOFF)
