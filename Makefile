@@ -271,3 +271,4 @@ include scripts/unit_size.mk
 include scripts/handoff.mk
 include eco/clip/clip.mk
 include eco/clip/checks.mk
+include scripts/drc_seeds.mk

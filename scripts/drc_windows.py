@@ -1,60 +1,145 @@
-"""Which windows of the die the sign-off DRC runs judged.
+"""Which windows of the die the sign-off DRC runs judged, and which none has.
 
-The die is cut into windows of about 10 um, as many columns and rows as 10 um
-steps cover it. Each run folder holds drc/windowN.gds, the clip that the deck
-ran on, and a window is named by the column and row of that clip's centre.
-Usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM RUN_FOLDER...
+Usage: drc_windows.py CONFIG RUN_FOLDER...
+The sign-off command cuts the bounding box of the GDS's top cell into windows
+of about 10 um and runs the deck on a draw of them. Every window can be drawn,
+so every window must be judged by one of the runs.
 """
 import glob
+import hashlib
+import itertools
+import json
 import math
 import os
-import statistics
+import re
 import sys
+import tomllib
 
 import klayout.db as db
+import numpy as np
+
+# The clip of a window keeps every shape that touches the window widened by
+# this much, plus the nearest tap cell.
+CLIP_MARGIN_UM = 0.6
 
 
-def judged(folder, step_x, step_y):
-    windows = set()
+def fail(message):
+    sys.exit(f"drc_windows: {message}")
+
+
+def grid(gds):
+    layout = db.Layout()
+    layout.read(gds)
+    outline = layout.top_cell().dbbox()
+    columns, rows = math.ceil(outline.width() / 10), math.ceil(outline.height() / 10)
+    xs = np.linspace(outline.left, outline.right, columns + 1)
+    ys = np.linspace(outline.bottom, outline.top, rows + 1)
+    return xs, ys
+
+
+def digest(path):
+    with open(path, "rb") as stream:
+        return hashlib.file_digest(stream, "sha256").hexdigest()
+
+
+def checked_report(folder, gds_digest):
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        fail(f"{folder}: no report.json")
+    report = json.load(open(path))
+    check = report.get("checks", {}).get("drc")
+    if check is None or check.get("status") != "pass":
+        fail(f"{folder}: the drc check did not pass ({check.get('status') if check else 'not run'})")
+    # A report names only the inputs inside the project, so a run on a GDS
+    # elsewhere is marked as not tied to it rather than refused.
+    digests = [value for name, value in report.get("inputs", {}).items() if name.endswith(".gds")]
+    if digests and digests != [gds_digest]:
+        fail(f"{folder}: the run judged another GDS than the configuration's")
+    return check.get("notes", []), bool(digests)
+
+
+# A clip belongs to the window whose widened box touches the most of its
+# shapes. Only the tap cell may lie outside, so a tie or a poor fit fails.
+# A sample of the shapes picks three candidates, which are then counted in
+# full, because reading every shape's box in Python takes a second a clip.
+def window_of(path, xs, ys):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    layers = [top.shapes(index) for index in layout.layer_indexes()]
+    total = sum(layer.size() for layer in layers)
+    if total == 0:
+        fail(f"{path}: no shapes")
+
+    sample = np.array([[box.left, box.bottom, box.right, box.top]
+                       for box in (shape.dbbox() for layer in layers
+                                   for shape in itertools.islice(layer.each(), 0, None, 16))])
+    near_x = ((sample[:, 2:3] >= xs[:-1] - CLIP_MARGIN_UM) & (sample[:, 0:1] <= xs[1:] + CLIP_MARGIN_UM)).astype(int)
+    near_y = ((sample[:, 3:4] >= ys[:-1] - CLIP_MARGIN_UM) & (sample[:, 1:2] <= ys[1:] + CLIP_MARGIN_UM)).astype(int)
+    sampled = near_x.T @ near_y
+    candidates = sorted(np.ndindex(sampled.shape), key=lambda square: -sampled[square])[:3]
+
+    counts = {}
+    for column, row in candidates:
+        zone = db.DBox(xs[column], ys[row], xs[column + 1], ys[row + 1]).enlarged(CLIP_MARGIN_UM)
+        counts[int(column), int(row)] = sum(1 for layer in layers for _ in layer.each_touching(zone))
+    best, second = sorted(counts, key=counts.get, reverse=True)[:2]
+    if counts[best] == counts[second] or counts[best] < 0.95 * total:
+        fail(f"{path}: no single window holds the clip ({counts[best]} and {counts[second]} of {total} shapes)")
+    return best
+
+
+def judged(folder, notes, xs, ys):
     clips = glob.glob(os.path.join(folder, "drc", "window*.gds"))
     if not clips:
-        sys.exit(f"{folder}: no drc/window*.gds")
-    for path in clips:
-        layout = db.Layout()
-        layout.read(path)
-        top = layout.top_cell()
-        # The clip keeps whole shapes that touch the window, so rails and
-        # straps run far past it. The layers whose extent stays within
-        # 1.5 windows centre on it.
-        xs, ys = [], []
-        for index in layout.layer_indexes():
-            extent = top.dbbox_per_layer(index)
-            if extent.empty() or extent.width() > 1.5 * step_x or extent.height() > 1.5 * step_y:
-                continue
-            xs.append(extent.center().x)
-            ys.append(extent.center().y)
-        if not xs:
-            sys.exit(f"{path}: no layer stays within the window")
-        windows.add((int(statistics.median(xs) // step_x), int(statistics.median(ys) // step_y)))
+        fail(f"{folder}: no drc/window*.gds")
+    total = (len(xs) - 1) * (len(ys) - 1)
+    drawn = [re.fullmatch(r"the deck ran on (\d+) of the die's (\d+) windows; .*", note) for note in notes]
+    drawn = [match for match in drawn if match]
+    expected = (int(drawn[0][1]), int(drawn[0][2])) if drawn else (total, total)
+    if expected != (len(clips), total):
+        fail(f"{folder}: {len(clips)} clips of {total} windows, but the report gives {expected[0]} of {expected[1]}")
+    windows = {window_of(path, xs, ys) for path in clips}
+    if len(windows) != len(clips):
+        fail(f"{folder}: two clips fall in one window")
     return windows
 
 
 def main():
-    width, height = float(sys.argv[1]), float(sys.argv[2])
-    columns, rows = math.ceil(width / 10), math.ceil(height / 10)
-    step_x, step_y = width / columns, height / rows
+    if len(sys.argv) < 3:
+        fail("usage: drc_windows.py CONFIG RUN_FOLDER...")
+    config = tomllib.load(open(sys.argv[1], "rb"))
+    gds = os.path.expandvars(config["files"]["gds"])
+    folders = sys.argv[2:]
+    for folder in folders:
+        if not os.path.isdir(folder):
+            fail(f"{folder}: no such run folder")
+    gds_digest = digest(gds)
+    xs, ys = grid(gds)
+    columns, rows = len(xs) - 1, len(ys) - 1
+
+    print(f"# Generated by scripts/drc_windows.py from the sign-off DRC runs of {sys.argv[1]} "
+          f"with the seeds {', '.join(os.path.basename(folder.rstrip('/')).removeprefix('seed') for folder in folders)}")
+    print(f"# GDS {gds}, sha256 {gds_digest[:16]}, {columns} by {rows} windows of "
+          f"{xs[1] - xs[0]:.2f} by {ys[1] - ys[0]:.2f} um")
     seen = set()
-    for folder in sys.argv[3:]:
-        windows = judged(folder, step_x, step_y)
+    for folder in folders:
+        notes, tied = checked_report(folder, gds_digest)
+        windows = judged(folder, notes, xs, ys)
         new = windows - seen
         seen |= windows
-        print(f"{folder}: {len(windows)} windows, {len(new)} new, {len(seen)} of {columns * rows} so far")
+        print(f"{os.path.basename(folder.rstrip('/'))}: {len(windows)} windows, {len(new)} new, "
+              f"{len(seen)} of {columns * rows} so far" + ("" if tied else " (its report names no GDS)"))
+
     missing = sorted((column, row) for column in range(columns) for row in range(rows)
                      if (column, row) not in seen)
     print(f"judged {len(seen)} of {columns * rows} windows, {len(missing)} not yet")
     for column, row in missing:
         print(f"not judged: column {column}, row {row} "
-              f"(x {column * step_x:.1f} to {(column + 1) * step_x:.1f} um, y {row * step_y:.1f} to {(row + 1) * step_y:.1f} um)")
+              f"(x {xs[column]:.1f} to {xs[column + 1]:.1f} um, y {ys[row]:.1f} to {ys[row + 1]:.1f} um)")
+    sys.stdout.flush()
+    if missing:
+        fail(f"{len(missing)} windows not judged by any run")
 
 
 if __name__ == "__main__":
