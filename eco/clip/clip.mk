@@ -60,8 +60,9 @@ CLIP_REPORT ?= $(abspath $(CLIP))/eco_report.txt
 CLIP_SYNTH_ODB = $(abspath $(CLIP)/flow/results/asap7/dinuba_vie/base/1_synth.odb)
 CLIP_RESULTS = $(CLIP_WORK)/results/asap7/dinuba_vie/clip
 CLIP_STAMP = $(CLIP_WORK)/stamps/clip-eco.sha
-CLIP_INPUTS = flow/config.mk flow/scripts/route_layers.tcl $(addprefix eco/clip/,config.mk patch.py eco.tcl) \
-	$(CLIP_START)/6_final.odb $(CLIP_START)/6_1_fill.sdc $(CLIP_SYNTH_ODB)
+CLIP_INPUTS = flow/config.mk flow/scripts/route_layers.tcl \
+	$(addprefix eco/clip/,config.mk patch.py eco.tcl timing.tcl report.tcl) \
+	$(addprefix $(CLIP_START)/,6_final.odb 6_1_fill.sdc 6_final.spef) $(CLIP_SYNTH_ODB)
 
 .PHONY: clip-eco
 
@@ -74,8 +75,8 @@ clip-eco: $(if $(filter $(ECO_RESULTS),$(CLIP_START)),eco) clip-synth
 		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath eco/clip/config.mk) \
 			WORK_HOME=$(CLIP_WORK) FLOW_VARIANT=clip NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 			CLIP_START_ODB=$(abspath $(CLIP_START))/6_final.odb CLIP_START_SDC=$(abspath $(CLIP_START))/6_1_fill.sdc \
+			CLIP_START_SPEF=$(abspath $(CLIP_START))/6_final.spef \
 			CLIP_SYNTH_ODB=$(CLIP_SYNTH_ODB) CLIP_REPORT=$(CLIP_REPORT) \
 			do-clip do-6_report do-gds && \
-		mkdir -p $(dir $(CLIP_STAMP)) && echo $$hash > $(CLIP_STAMP) && \
-		cat $(CLIP_REPORT); \
+		mkdir -p $(dir $(CLIP_STAMP)) && echo $$hash > $(CLIP_STAMP); \
 	fi
