@@ -42,6 +42,29 @@ beside it; it passes in the working tree. Nothing is frozen, ASAP7 has no
 antenna rules, the block holds no hardened partition, and no planted fault
 is listed for the sign-off command, so those checks had nothing to judge.
 
+Clean rebuild
+-------------
+
+Release 1.0's own clean ``make signoff`` did not pass. A run of 824121c
+from an empty clone, with an empty HOME and the locked files beside it, at
+8 threads (2 h 35 min), ended in ``SIGNOFF FAIL``: 29 checks passed and
+``rebuilt`` failed with "there is no file build/flow/handoff/dinuba_vie.lef".
+Once the views came under ``[[rebuilt]]``, no clean ``make signoff`` could
+pass, because ``scripts/signoff.sh`` ran the sign-off command before
+``make handoff`` had built the views. The release run above passed only
+because the views had been built in that clone beforehand.
+
+With the views then built, each Liberty view of that run differed from the
+committed one in 27 to 30 entries (``m_axi_wready`` rise constraint at SS,
+238.74 ps committed against 241.89 ps built), because its routed database
+was not the one that the views came from: setup +15.5 ps against +16.9 ps,
+hold at FF +6.07 ps against +6.01 ps, and 368,370 um of wire against
+368,321 um. Power, drop, cell area and the 82,388 placed cells were equal.
+``check-liberty`` failed as listed, and every other own check passed, the
+floorplan check with no supply pin on no net.
+
+The fix and the cause of the moved database are in the release 1.1 record.
+
 What did not run
 ----------------
 
