@@ -292,8 +292,7 @@ estimate_parasitics -global_routing
 lappend timing_lines [timing "placed" $patched_registers]
 
 # Detailed route of the new guides
-detailed_route -output_drc $::env(REPORTS_DIR)/clip_drc.rpt -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/clip_drc.rpt -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 1048 "Unrouted nets after the ECO's detailed route."
 }
