@@ -63,7 +63,27 @@ hold at FF +6.07 ps against +6.01 ps, and 368,370 um of wire against
 ``check-liberty`` failed as listed, and every other own check passed, the
 floorplan check with no supply pin on no net.
 
-The fix and the cause of the moved database are in the release 1.1 record.
+Since ae4de78, ``scripts/signoff.sh`` builds the views before the sign-off
+command runs. A second clean ``make signoff`` of the same flow, at ae4de78
+(empty clone, empty HOME, the locked files beside it, 8 threads), came to
+exactly the figures of the run above: setup +15.494 ps, hold +6.07 ps,
+368,370 um of wire, 68.968 mW and 1.466% drop. Its only failures were
+``rebuilt``, against views committed from the older database, and
+``check-liberty``, whose fix came after that commit. So the flow repeats at
+its fixed thread count, and the database moved because of cce67c6.
+
+That change connects the supply pins of the scan enable tree and of the
+placement repair's cells when they are made, where the older build
+connected them only in the ECO. Against the database of the clean build of
+d1f720b, every stage through global placement gave the same file byte for
+byte. From detailed placement on, the DEF's components and signal nets are
+the same at ``3_place``, ``4_cts`` and ``5_1_grt``, and so are the route
+guides. Only the supply nets' connections differ. The detailed router reads
+those pins as part of the supply nets, and its first pass already ended at
+370,413 um of wire against 370,414 um. It finished at 368,153 um against
+368,152 um, and the timing ECO's second route then gave +15.5 ps against
++16.9 ps. The flow keeps cce67c6, because a supply pin on no net is a fault,
+and the views under ``views/`` are now those of the ae4de78 build.
 
 What did not run
 ----------------
