@@ -161,12 +161,17 @@ Hand-off views
 --------------
 
 Integration receives the block as the views below. ``make handoff`` builds
-them from the final database (``eco/6_final.odb`` and its GDS) into
-``build/flow/handoff``, running the flow first if it is not up to date.
-``HANDOFF_ODB``, ``HANDOFF_GDS`` and ``HANDOFF_OUT`` point it at another
-database. ``make handoff-views`` then copies the LEF, Liberty and SDC views
-into ``views/``, where they are kept under version control. The GDS, the
-netlists and the SPEF are built and never kept.
+the views of both releases. Release 1.0's come from its final database
+(``eco/6_final.odb`` and its GDS) into ``build/flow/handoff``, and are kept
+in ``views/``. Release 1.1's come from the final database of the ECO
+``clip`` into ``build/clip/handoff``, and are kept in
+``views/release_1.1/``. The two releases have the same pins, outline, clock
+tree and placement, so a level above that moves to release 1.1 swaps only
+the views. ``make handoff-release`` with ``HANDOFF_ODB``, ``HANDOFF_GDS``
+and ``HANDOFF_OUT`` builds the views of any other database, and
+``make handoff-views`` (``make clip-handoff-views`` for release 1.1) copies
+the LEF, Liberty and SDC views into the repository. The GDS, the netlists
+and the SPEF are built and never kept.
 
 ===========================  =================================================================
 file                         contents
@@ -267,38 +272,22 @@ only path starts at a port with a bound and no input delay. The SDC check
 counts such an endpoint as bounded when a path search ends there in that
 bound.
 
-On the database of the clean build of d1f720b, every check passes except
-the output slacks of ``check-liberty``. The input slacks agree within 0.01 ps at
-every corner.
+The writer builds each output's load table from the driving cell's own
+table, so on its own it leaves out the wire between the output buffer and
+the pin, whose delay grows with the load at its far end. Its raw views put
+the outputs up to 4.5 ps early under 10 fF. The build therefore times every
+output again in the same one-corner session, with the SPEF read anew after
+each ``set_load``, at each load index of the table, and writes those
+delays and slews into the output tables. The wire is then inside the
+tables, so each output pin's capacitance is 0 and the index is the external
+load alone. Reading the SPEF again matters, because an output net timed
+once under one load keeps it in a later timing.
 
-The outputs were first up to 29 ps later in the view than in the database at
-SS, because the 10 fF output load was counted twice. The functional SDC
-times the design while it is read (for the mean clock arrival), and once
-OpenSTA has timed an output net with its SPEF, a later ``set_load 0`` leaves
-the 10 fF in that net. The writer then took a clock-to-output delay that
-already held the load, and its table added the load again. The SDC that the
-views are written from now has no ``set_load`` at all.
-
-What remains is the output wire. The writer builds each output's load table
-from the driving cell's own table, so the view cannot show the delay of the
-wire between the output buffer and the pin, which grows with the load at its
-far end. Under 10 fF the view is early by 0.5 ps at an output with a short
-wire and by up to 4.6 ps at the longest. Over the 171 outputs at SS the
-difference follows the wire's added delay with a correlation of 0.997. This
-is a limit of ``write_timing_model``, so the check stays failed, and the
-level above should allow 5 ps on each path from the block's outputs. The
-table is from the first clean build's database, on which the change was
-made. On the clean build of d1f720b the largest differences were 4.45 ps
-at SS, 4.00 ps at TT and 4.67 ps at FF.
-
-========  ===============================  ===============================
-corner    output slack, view minus         output slack, view minus
-          database, before (ps)            database, now (ps)
-========  ===============================  ===============================
-SS        -29.1 to -25.6                   +0.5 to +4.6, 48 beyond 2 ps
-TT        -18.6 to -16.6                   +0.4 to +4.0, 40 beyond 2 ps
-FF        -12.7 to -11.6                   +0.5 to +4.5, 29 beyond 2 ps
-========  ===============================  ===============================
-
-Before the change all 171 outputs were beyond 2 ps at every corner. The
-hold slacks of the outputs are not compared, as noted above.
+On the database of the clean build of ae4de78 (the views under ``views/``)
+every check passes at every corner. The output slacks agree with the
+database's within 0.06 ps at SS, 0.13 ps at TT and 0.10 ps at FF, and the
+input slacks within 0.01 ps. The tables are exact at their load indices.
+Between two indices the view interpolates linearly over a slightly bent
+curve, so at 10 fF an output can come out up to 0.13 ps early. The hold
+slacks of the outputs are not compared, as noted above. Writing the
+three views takes about 4 minutes a corner.

@@ -9,11 +9,11 @@ dinuba_vie,core_area_um2,25913.9
 dinuba_vie,die_area_um2,27336.5
 dinuba_vie,excepted_endpoints,1340
 dinuba_vie,exceptions,15
-dinuba_vie,hold_slack_ns,0.006006
+dinuba_vie,hold_slack_ns,0.00607
 dinuba_vie,max_delays_ns,1.8
 dinuba_vie,period_ns,1
-dinuba_vie,power_mw,68.969
-dinuba_vie,setup_slack_ns,0.016913
+dinuba_vie,power_mw,68.9676
+dinuba_vie,setup_slack_ns,0.015494
 dinuba_vie,synth_cells,77677
 dinuba_vie,timed_endpoints,42202
-dinuba_vie,wire_length_um,368321
+dinuba_vie,wire_length_um,368370
