@@ -3,7 +3,7 @@
 
 CLIP_SIGNOFF_OUT = $(SIGNOFF_OUT)/clip_full
 
-.PHONY: clip-scan-sim clip-xcheck clip-check-targets
+.PHONY: clip-scan-sim clip-xcheck clip-check-targets clip-picture
 
 clip-scan-sim:
 	scripts/scan_sim.sh $(CLIP_RESULTS)/6_final.v $(CLIP_RESULTS)/6_final.odb $(CLIP)/scan
@@ -35,3 +35,9 @@ clip-handoff-views: clip-eco
 
 clip-check-handoff:
 	$(MAKE) --no-print-directory check-handoff $(CLIP_HANDOFF)
+
+# Picture of the ECO's final layout, without filler, decap and tap cells
+clip-picture: clip-eco
+	klayout -b -r flow/scripts/layout_picture.py -rd design=$(CLIP_RESULTS)/6_final.def \
+		-rd lefs="$(PICTURE_LEFS)" -rd out=$(abspath $(CLIP))/6_final.png 2>&1 | grep -v "No mapping for layer" || true
+	@test -s $(CLIP)/6_final.png
