@@ -166,7 +166,46 @@ foreach inst $locked {
 }
 global_connect
 
+# Nets whose pins were added, removed, resized or moved lose their wires,
+# and the incremental global route gives them new guides. Nets of a
+# removed gate or a rewired pin count too.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net $unwired {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 1047 "Wires removed from [dict size $touched] touched nets."
+global_route -end_incremental
+estimate_parasitics -global_routing
+lappend timing_lines [timing "placed" $patched_registers]
+
+# Detailed route of the new guides
+detailed_route -output_drc $::env(REPORTS_DIR)/clip_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 1048 "Unrouted nets after the ECO's detailed route."
+}
+
 # Fillers back, except under new cells
+# The router runs without fillers, as in the flow, where they come after
+# detailed routing. With them in place it met some 300 markers against
+# the existing wires that it could not clear.
 # The filler placer takes existing fill for free space, so the gaps that
 # the removed fillers leave beside new cells are filled here, widest
 # filler first.
@@ -261,41 +300,6 @@ if {$unpowered} {
   utl::error FLW 1046 "$unpowered supply pins are on no net."
 }
 
-# Nets whose pins were added, removed, resized or moved lose their wires,
-# and the incremental global route gives them new guides. Nets of a
-# removed gate or a rewired pin count too.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net $unwired {
-  if {$net ne "NULL" && ![$net isSpecial]} {
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 1047 "Wires removed from [dict size $touched] touched nets."
-global_route -end_incremental
-estimate_parasitics -global_routing
-lappend timing_lines [timing "placed" $patched_registers]
-
-# Detailed route of the new guides
-detailed_route -output_drc $::env(REPORTS_DIR)/clip_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 1048 "Unrouted nets after the ECO's detailed route."
-}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
