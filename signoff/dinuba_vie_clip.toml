@@ -182,6 +182,13 @@ plusargs = [
 ]
 
 # Layout: what the ECO keeps of release 1.0
+# The patch places its gates in free sites with every start cell locked.
+# Fillers give way to them, which the placement comparison does not count.
+[frozen]
+start = "build/flow/results/asap7/dinuba_vie/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["M8", "M9"]
+reason = "functional patch of the output register's code clip: new gates in free sites, every start cell locked"
 
 # Hand-off views of release 1.1, kept in views/release_1.1 and built by
 # make clip-handoff from the ECO's final database
