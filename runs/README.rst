@@ -27,6 +27,7 @@ grid, scan tree     727b40c*  global      -1.9       -7.5        +7.0  0        
 clean build         b574147   global      -1.1       -5.8        +9.4  0         n/a    n/a        signoff_closure.rst
 clean build         b574147   ECO         +16.9      0           +6.0  0         0      11,205     signoff_closure.rst
 clean build         d1f720b   ECO         +16.9      0           +6.0  0         0      11,205     signoff_closure.rst
+clean build         ae4de78   ECO         +15.5      0           +6.1  0         0      11,205     release_1.0.rst
 ==================  ========  ==========  =========  ==========  ====  ========  =====  =========  ==========================
 
 Area is the standard-cell area without taps and macros. A star marks a run
@@ -35,9 +36,11 @@ record says: for 13a71c6 in one constraint pattern, and for 727b40c by the
 placement stage's false path on ``scan_en``, which came in 4da1538. The
 first ECO row of b574147 failed sign-off on the scan enable tree's supply
 pins, and the row of d1f720b is the same build with the ECO fixed, which
-passed.
+passed. The build of ae4de78 has the supply pins connected at placement,
+and its global route equals that of b574147.
 
 The static drop of the placed grid of a809642 is estimated in
 ir_estimate_place.rst (1.63% on VDD, 1.36% on VSS, bumps every 50 um).
 
-Release 1.0 and what ran for it are in release_1.0.rst.
+Release 1.0 and what ran for it are in release_1.0.rst, and the clip ECO
+of release 1.1 in eco_clip.rst.
