@@ -37,12 +37,12 @@ expected beats. Of the old runs, only ``regmap`` changes, in 10 beats.
 release 1.0's RTL. It passes only when exactly the runs whose expected
 output changed fail, each first on a beat that differs by the clip alone:
 
-=========  =====================================================================
-run        first mismatch on release 1.0
-=========  =====================================================================
-``clip``   beat 0, core cycle 44: ``2bc00c00`` (Y 0, Cb 3), expected ``2bc01004``
-``regmap`` beat 19,044, core cycle 31,622: ``25a0affc`` (Y 1020), expected ``25a0affb``
-=========  =====================================================================
+==========  ======================================================================================
+run         first mismatch on release 1.0
+==========  ======================================================================================
+``clip``    beat 0, core cycle 44: ``2bc00c00`` (Y 0, Cb 3), expected ``2bc01004``
+``regmap``  beat 19,044, core cycle 31,622: ``25a0affc`` (Y 1020), expected ``25a0affb``
+==========  ======================================================================================
 
 On the patched copy, ``make clip-function`` passed (SIGNOFF PARTIAL):
 mutants 26 of 30 and 18 of 20 in control logic, lines 98.97% and branches
