@@ -108,8 +108,11 @@ result                                          placement, M8 and M9 unchanged; 
 ae4de78 build, at a146114                       fillers in place, its passes over the block
                                                 ended on 341, then 312 markers
 ``make clip-eco``, same, at cdc8e4d             fillers lifted until after the route, as the
-                                                flow has them; running at this record's
-                                                commit
+                                                flow has them; the first pass over the block
+                                                again passed 143, 207 and 287 markers at 30,
+                                                60 and 80% of its regions, so the fillers
+                                                were not the cause; still routing at this
+                                                record's commit
 CI (``.ci/run``) on a fresh clone of a090bc5    12 passed, 0 failed in 14.2 minutes, with the
                                                 step on the patched copy
 ==============================================  ==============================================
@@ -143,6 +146,12 @@ computed from the buffer word and from the held value ahead of that select.
 What did not run
 ----------------
 
+* A finding of what the router's markers are. Both attempts routed the
+  whole block at 4 threads, about 17 minutes a pass, and the marker counts
+  of the first pass were the same in both. The next step is to read the
+  router's marker report of a pass (``-output_drc``, written at its end) and
+  the layers and nets it names, and to compare with release 1.0's timing
+  ECO, whose route of 431 changed cells ended at 0.
 * The routed result of the stage and everything after it: the sign-off run
   of ``signoff/dinuba_vie_clip.toml``, the goals for ``cells_added``,
   ``cells_moved`` and ``nets_rerouted``, release 1.1's views, its own checks,

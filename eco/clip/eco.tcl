@@ -204,8 +204,7 @@ if {![design_is_routed]} {
 
 # Fillers back, except under new cells
 # The router runs without fillers, as in the flow, where they come after
-# detailed routing. With them in place it met some 300 markers against
-# the existing wires that it could not clear.
+# detailed routing.
 # The filler placer takes existing fill for free space, so the gaps that
 # the removed fillers leave beside new cells are filled here, widest
 # filler first.
