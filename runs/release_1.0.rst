@@ -92,7 +92,8 @@ What did not run
 * The flow's own ``make lvs``, which fails as installed. LVS is sign-off's
   trace of the GDS.
 * Detailed routing at another thread count. Runs repeat at the fixed 8.
-* A full ``make signoff`` after the post-release change below.
+* A full ``make signoff`` after the post-release change below, until the
+  clean build of ae4de78 (above).
 
 Open items
 ----------
@@ -111,6 +112,12 @@ item                           figure and reason
                                connect their cells' supply pins, and the floorplan check fails on a
                                supply pin on no net; CI ran it through placement, no full build has
 =============================  ==========================================================================
+
+The table is the state at the release. Since then, the Liberty views carry
+the output wire and ``check-liberty`` passes at every corner, the clean
+build of ae4de78 ran the change to the placement stage in full (above), and
+24 further seeds judged every window of the signed-off GDS, each with 0
+judged markers (runs/drc_windows.txt). Those three rows are closed.
 
 Known weaknesses, each argued or measured in the verification plan: the
 AXI master's turn flag (mutant 105) changes only the order of read
