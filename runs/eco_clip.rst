@@ -110,11 +110,12 @@ ae4de78 build, at a146114                       fillers in place, its passes ove
 ``make clip-eco``, same, at cdc8e4d             fillers lifted until after the route, as the
                                                 flow has them; the first pass over the block
                                                 again passed 143, 207 and 287 markers at 30,
-                                                60 and 80% of its regions, so the fillers
-                                                were not the cause; still routing at this
-                                                record's commit
+                                                60 and 80% of its regions and ended on 341,
+                                                and its second pass stood at 312, so the
+                                                fillers were not the cause
 CI (``.ci/run``) on a fresh clone of a090bc5    12 passed, 0 failed in 14.2 minutes, with the
                                                 step on the patched copy
+CI on a fresh clone of 81559cd                  12 passed, 0 failed in 14.0 minutes
 ==============================================  ==============================================
 
 The 27 cells of the test result are the 24 gates and three buffers of the
