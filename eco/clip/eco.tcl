@@ -197,9 +197,35 @@ estimate_parasitics -global_routing
 lappend timing_lines [timing "placed" $patched_registers]
 
 # Detailed route of the new guides
+# The tree's nets carry the block's non-default rule (CTS_NDR_0: default
+# widths, double spacing). Read back from the database, the router judged
+# their existing vias down to the register clock pins against that doubled
+# spacing: in the first attempt every one of the 312 markers left after two
+# passes was on a clock net (277 of them against VDD or VSS on M1 and M2,
+# none within 25 um of a new gate), while the full route of release 1.0 had
+# ended on none. The clock nets are not touched by the patch and the
+# incremental passes keep their wires fixed, so the rule is taken off them
+# for the route alone and put back after. The new nets then keep only the
+# default spacing from clock wires.
+set ndr_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    if {[dict exists $touched [$net getName]]} {
+      utl::error FLW 1051 "Net [$net getName] has a non-default rule and is touched by the patch."
+    }
+    lappend ndr_nets [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 1052 "Non-default rule taken off [llength $ndr_nets] untouched nets for the route."
 detailed_route -output_drc $::env(REPORTS_DIR)/clip_drc.rpt -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 1048 "Unrouted nets after the ECO's detailed route."
+}
+foreach item $ndr_nets {
+  lassign $item net rule
+  $net setNonDefaultRule $rule
 }
 
 # Fillers back, except under new cells
