@@ -95,6 +95,22 @@ foreach line $patch_lines {
 }
 utl::info FLW 1045 "Patch: [llength $gates] gates, [llength $patched_registers] registers rewired, [llength $removed] gates removed."
 
+# Nets that the removed gates and the rewired pins leave without any pin
+# are removed too.
+set kept {}
+set emptied 0
+foreach net [lsort -unique $unwired] {
+  if {$net eq "NULL"} continue
+  if {![$net isSpecial] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+    incr emptied
+  } else {
+    lappend kept $net
+  }
+}
+set unwired $kept
+utl::info FLW 1053 "$emptied nets left without pins removed."
+
 # New gates in free sites
 # Fillers are taken out for the legalizer and put back under their own
 # names wherever no new gate landed, so only those under a new gate are
