@@ -403,9 +403,11 @@ Function run of the copy
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make clip-function`` builds the copy and runs the sign-off command's
-lock, design, bench, mutants and coverage checks on it. On e9bb5cd with
-the model and bench patches of ``eco/clip/`` applied, it gave SIGNOFF
-PARTIAL with these figures (``build/signoff_runs/clip_function``):
+lock, design, bench, mutants and coverage checks on it. On 1783f03, whose
+RTL patch puts the clip ahead of the port register's load select, it gave
+SIGNOFF PARTIAL with these figures (``build/signoff_runs/clip_function``).
+The first RTL patch, with the clip behind the select, had given the same
+figures on e9bb5cd, with branches at 98.31%:
 
 =======================  ================  ==================
 figure                   release 1.1 copy  bar
@@ -413,7 +415,7 @@ figure                   release 1.1 copy  bar
 mutants, all modules     26 of 30          26
 mutants, control logic   18 of 20          14
 lines                    98.97%            90%
-branches                 98.31%            90%
+branches                 98.30%            90%
 =======================  ================  ==================
 
 The survivors are the six of release 1.0 under new numbers, and the

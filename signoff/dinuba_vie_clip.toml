@@ -188,7 +188,16 @@ plusargs = [
 start = "build/flow/results/asap7/dinuba_vie/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9"]
-reason = "functional patch of the output register's code clip: new gates in free sites, every start cell locked"
+except = [
+  "_106327_", "_106328_", "_106329_", "_106331_", "_106332_", "_106333_", "_106334_", "_106336_",
+  "_106337_", "_106338_", "_106381_", "_106382_", "_106383_", "_106385_", "_106386_", "_106387_",
+  "_106388_", "_106390_", "_106391_", "_106392_", "_106435_", "_106436_", "_106437_", "_106439_",
+  "_106440_", "_106441_", "_106442_", "_106444_", "_106445_", "_106446_"
+]
+reason = """functional patch of the output register's code clip: new gates in free sites, every start cell \
+locked. The 30 gates under except formed release 1.0's load select and word select of the nine rewired \
+port register bits, which the patch computes anew with the clip between them; with the registers' D pins \
+rewired they drive nothing and are removed (eco/clip/patch.py)."""
 
 # Hand-off views of release 1.1, kept in views/release_1.1 and built by
 # make clip-handoff from the ECO's final database
