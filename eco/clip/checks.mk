@@ -15,7 +15,7 @@ clip-xcheck: clip-src
 # measure, with the parasitics of the ECO's sign-off run
 clip-check-targets:
 	$(MAKE) --no-print-directory check-targets TARGETS_ODB=$(CLIP_RESULTS)/6_final.odb \
-		TARGETS_SDC=$(CLIP_RESULTS)/6_final.sdc TARGETS_DIR=$(CLIP)/targets \
+		TARGETS_SDC=$(CLIP_RESULTS)/6_1_fill.sdc TARGETS_DIR=$(CLIP)/targets \
 		TARGETS_SPEF=$(abspath $(CLIP_SIGNOFF_OUT))/parasitics
 
 # Hand-off views of release 1.1, from the ECO's final database, apart from

@@ -219,29 +219,36 @@ lappend timing_lines [timing "placed" $patched_registers]
 # spacing: in the first attempt every one of the 312 markers left after two
 # passes was on a clock net (277 of them against VDD or VSS on M1 and M2,
 # none within 25 um of a new gate), while the full route of release 1.0 had
-# ended on none. The clock nets are not touched by the patch and the
-# incremental passes keep their wires fixed, so the rule is taken off them
-# for the route alone and put back after. The new nets then keep only the
-# default spacing from clock wires.
-set ndr_nets {}
+# ended on none. The clock nets are not touched by the patch, and the
+# incremental passes keep their wires fixed. The rule's spacing is set to
+# each layer's own for the route alone and put back after. Taking the rule
+# off the nets instead made the router write all 130 clock nets again
+# without it, which the sign-off command counts as rerouted. The new nets
+# keep only the default spacing from clock wires.
+set tech [[ord::get_db] getTech]
 foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    if {[dict exists $touched [$net getName]]} {
-      utl::error FLW 1051 "Net [$net getName] has a non-default rule and is touched by the patch."
-    }
-    lappend ndr_nets [list $net $rule]
-    $net setNonDefaultRule NULL
+  if {[$net getNonDefaultRule] ne "NULL" && [dict exists $touched [$net getName]]} {
+    utl::error FLW 1051 "Net [$net getName] has a non-default rule and is touched by the patch."
   }
 }
-utl::info FLW 1052 "Non-default rule taken off [llength $ndr_nets] untouched nets for the route."
+set ndr_spacing {}
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    lappend ndr_spacing [list $layer_rule [$layer_rule getSpacing]]
+    $layer_rule setSpacing [$layer getSpacing]
+  }
+}
+utl::info FLW 1052 "Spacing of [llength $ndr_spacing] non-default layer rules set to the layers' own for the route."
 detailed_route -output_drc $::env(REPORTS_DIR)/clip_drc.rpt -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 1048 "Unrouted nets after the ECO's detailed route."
 }
-foreach item $ndr_nets {
-  lassign $item net rule
-  $net setNonDefaultRule $rule
+foreach item $ndr_spacing {
+  lassign $item layer_rule spacing
+  $layer_rule setSpacing $spacing
 }
 
 # Fillers back, except under new cells
