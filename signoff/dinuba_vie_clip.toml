@@ -199,6 +199,27 @@ locked. The 30 gates under except formed release 1.0's load select and word sele
 port register bits, which the patch computes anew with the clip between them; with the registers' D pins \
 rewired they drive nothing and are removed (eco/clip/patch.py)."""
 
+# Goals of the ECO, from the count of what the patch needs (ECO clip record,
+# section Goals): 45 gates of the patch and one buffer of the repair on its
+# nets; no start cell moves; the 30 gates that go dead are removed; 135 nets
+# change (46 new, 59 of the start whose pins change, 30 removed), and the
+# router may move up to five neighbours while it clears its markers.
+[[goal]]
+figure = "cells_added"
+max = 46
+
+[[goal]]
+figure = "cells_removed"
+max = 30
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 140
+
 # Hand-off views of release 1.1, kept in views/release_1.1 and built by
 # make clip-handoff from the ECO's final database
 [[rebuilt]]
