@@ -56,6 +56,7 @@ source $::env(FLOW_DIR)/scripts/route_layers.tcl
 global_route -start_incremental
 set gates {}
 set removed {}
+set removed_spans {}
 set unwired {}
 foreach line $patch_lines {
   switch [lindex $line 0] {
@@ -86,6 +87,8 @@ foreach line $patch_lines {
         utl::error FLW 1050 "Gate [lindex $line 1] of the patch is not in the database."
       }
       lappend removed [$inst getName]
+      set box [$inst getBBox]
+      lappend removed_spans [list [$box yMin] [$inst getOrient] [$box xMin] [$box xMax]]
       foreach iterm [$inst getITerms] {
         lappend unwired [$iterm getNet]
       }
@@ -308,6 +311,14 @@ proc fill_span {y orient x x_max} {
     incr filled
     set x [expr {$x + $width}]
   }
+}
+# The sites of the removed gates are filled too, where no new gate stands.
+# Left empty, they broke the well's minimum width beside a one-site filler
+# (WELL.W.1 and FIN.W.2 at x 184.38 um in a DRC draw of the first such
+# result).
+foreach span $removed_spans {
+  lassign $span y orient x x_max
+  dict lappend gaps [list $y $orient] [list $x $x_max]
 }
 dict for {row spans} $gaps {
   lassign $row y orient
