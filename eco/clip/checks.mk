@@ -41,3 +41,13 @@ clip-picture: clip-eco
 	klayout -b -r flow/scripts/layout_picture.py -rd design=$(CLIP_RESULTS)/6_final.def \
 		-rd lefs="$(PICTURE_LEFS)" -rd out=$(abspath $(CLIP))/6_final.png 2>&1 | grep -v "No mapping for layer" || true
 	@test -s $(CLIP)/6_final.png
+
+# DRC windows of release 1.1's GDS: the default draw and 21 seeds that,
+# by the deck's draw on the ECO's routed wires, judge the other 228 of the
+# 285 windows between them (runs/eco_clip.rst)
+CLIP_DRC_SEEDS = 0 12104 10574 19445 10870 14348 19488 4708 14823 19332 11066 \
+	1217 3205 1167 9340 14207 19290 11081 1385 2143 9082 14456
+
+.PHONY: clip-drc-seeds
+clip-drc-seeds:
+	$(MAKE) --no-print-directory drc-seeds DRC_CONFIG=signoff/dinuba_vie_clip.toml DRC_SEEDS="$(CLIP_DRC_SEEDS)"
