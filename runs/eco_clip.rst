@@ -8,18 +8,25 @@ It is a functional ECO on release 1.0's final database: the RTL, model and
 bench changes are patches in ``eco/clip/`` that ``make clip-src`` applies to
 a copy, and ``make clip-eco`` edits the routed database. This record is of
 the ECO on the database of the clean build of ae4de78 (release 1.0's flow
-with supply pins connected at placement), in that clone.
+with supply pins connected at placement), in that clone, with the stage's
+scripts of e16ab4f.
 
 The RTL change
 --------------
 
-The port register of ``vie_outbuf`` takes the clipped value of its next
-state on every cycle. We wrote it that way so that release 1.0's next state
-of each ``vout_tdata`` bit stays a net of its own in front of the clip, and
-the netlist patch only has to add the clip. A held value was clipped when it
-was loaded, so holding leaves it as it is, and the register still holds in
-reset, as before. Only bits 2 to 0 of each component can change, so nine
-flops get a new next state.
+The port register of ``vie_outbuf`` takes the clipped word whenever it
+loads. The clip sits on the word, ahead of the load select, so the select's
+path from ``vout_tready`` to the port register is as in release 1.0. A value
+below 4 leaves as 4 and one above 1019 as 1019, and only bits 2 to 0 of each
+component can change, so nine flops get a new next state. The register has
+no reset, as before, and ``vout_tvalid`` is low until its first load, so no
+beat carries a value that was not clipped.
+
+The first RTL patch put the clip behind the select, on every cycle. Routed,
+its paths from ``vout_tready`` missed setup at SS by 71.3 ps (37.9 ps after
+the stage's flavor swap), because the clip's three gates came after the
+select's fanout of 60. That result was not signed off, and the RTL patch
+was changed to the one above (1783f03).
 
 Tests before the netlist
 ------------------------
@@ -44,12 +51,12 @@ run         first mismatch on release 1.0
 ``regmap``  beat 19,044, core cycle 31,622: ``25a0affc`` (Y 1020), expected ``25a0affb``
 ==========  ======================================================================================
 
-On the patched copy, ``make clip-function`` passed (SIGNOFF PARTIAL):
-mutants 26 of 30 and 18 of 20 in control logic, lines 98.97% and branches
-98.31%. The survivors are the six of release 1.0 under new numbers, argued
-in the verification plan. No mutant of the default draw, nor of seeds 2 and
-3, fell in the clip logic, so the plan argues that logic from the run's
-sweep of every code. CI runs the copy's lock, design and bench checks.
+On the patched copy of 1783f03, ``signoff run ... --only
+lock,design,bench,mutants,coverage`` (what ``make clip-function`` runs)
+gave SIGNOFF PARTIAL: mutants 26 of 30 and 18 of 20 in control logic, lines
+98.97% and branches 98.30%. The survivors are the six of release 1.0 under
+new numbers, argued in the verification plan. CI runs the copy's lock,
+design and bench checks.
 
 The netlist patch
 -----------------
@@ -60,104 +67,165 @@ and the patched RTL's synthesis (release 1.0's own synthesis and scan swap,
 register outputs and inputs, with ``scan_en`` at 0, and pairs registers by
 name. A register whose next state differs gets its fan-in cone copied from
 the synthesis, and the copy stops at any net of the database with the same
-signature. The sign-off ``equiv`` and ``rtl`` checks then prove the result.
+signature. The gates of the database that then drive nothing are removed.
+The sign-off ``equiv`` and ``rtl`` checks prove the result.
 
-It found the nine flops and 24 gates, eight a component:
+It found the nine flops and 45 gates. For each component an ``AND4x1`` and
+an ``AND5x1`` find bits 9 to 2 all one and two ``OR4x1`` find any of them
+set. The other gates merge those flags with the word's bits and the load
+select into the nine D pins:
 
-========================  =====================================================
-gates                     function
-========================  =====================================================
-``AND4x1``, ``AND5x1``    bits 9 to 2 all one (the codes 1020 to 1023)
-``OR4x1``, ``OR5x1``      any of bits 9 to 2 set (not the codes 0 to 3)
-``OA21x2`` two            bits 0 and 1
-``INVx1``, ``OAI21x1``    bit 2
-========================  =====================================================
+===================================================================  =======
+masters                                                              count
+===================================================================  =======
+``AND4x1``, ``AND5x1``, ``INVx1``, ``OAI21x1``                       3 each
+``OR4x1``, ``OA21x2``, ``NAND2x1``, ``AO21x1``, ``AO22x1``           6 each
+``OR2x2``, and two ``BUFx2`` behind it, as synthesis gave them       1 and 2
+===================================================================  =======
 
-The gates read 30 nets of the database, release 1.0's next states of the
-30 flops, and drive 24 new nets, nine of them into the rewired D pins. No
-gate went dead, so none is removed.
+The gates read 49 nets of the database and drive 45 new nets, nine of them
+into the rewired D pins. Release 1.0's load and word select of the nine
+bits, 30 gates, then drive nothing and are removed with their 30 nets; they
+are listed under ``except`` of ``[frozen]``, with that reason.
 
 ``eco/clip/eco.tcl`` applies the patch by name in OpenROAD. Every start cell
-is locked, the fillers are lifted, and the legalizer places the 24 gates in
-free sites (11.9 um of displacement in all, 1.0 um at most). Repair may
-touch only the new gates and their nets: at the placement estimate it
-swapped 21 of them to SLVT, upsized two and added three buffers. The 57
-nets whose pins changed lose their wires, the incremental global route
-gives them guides, and the detailed router routes them. The fillers then go
-back under their own names wherever no new cell stands. The same session
-extracts the result, and ``eco/clip/report.tcl`` counts the changes against
-the start database and swaps LVT cells on the patch's worst paths to SLVT
-where setup still misses.
+is locked, the fillers are lifted, and the legalizer places the 45 gates in
+free sites. Repair may touch only the new gates and their nets: at the
+placement estimate it added one buffer. The 105 nets whose pins changed
+lose their wires, the incremental global route gives them guides, and the
+detailed router routes them. The fillers then go back under their own names
+wherever no new cell stands: 55 gave way to new cells and 58 narrower ones
+fill the gaps beside them. The same session extracts the result, and
+``eco/clip/report.tcl`` counts the changes against the start database.
+
+The route
+---------
+
+The router reads the existing wires as fixed in its first three passes and
+routes only the nets that have none. In the first attempts it kept some
+300 markers over the whole block, with or without the fillers. Its marker
+report (``-output_drc`` after two passes, on a diagnostic copy of the stage)
+named a clock net in each of the 312: 277 against VDD or VSS on M1 and M2,
+16 alone, 15 against a signal net and 4 between clock nets, none within 25
+um of a new gate. The tree's 130 nets carry the block's non-default rule
+(``CTS_NDR_0``: default widths, double spacing), and read back from the
+database the router judged their vias down to the register clock pins
+against that doubled spacing, which the full route of release 1.0 had
+ended on with no marker.
+
+The clock nets are not touched by the patch, so the stage sets the rule's
+spacing to each layer's own for the route alone and puts it back after.
+The sign-off ``routing`` check holds such nets to the LEF's spacing too.
+The new nets then keep only the default spacing from clock wires. An
+attempt that took the rule off the nets instead routed clean, but the router
+wrote all 130 clock nets again without the rule, and the sign-off command
+counted 266 rerouted nets.
+
+With the spacing eased, the router's first pass over the block ended on
+166 markers between the new nets and fixed wires (shorts, end-of-line and
+cut spacing on M2 to M4), and the following passes cleared them: 0 markers.
+It still writes the clock nets' wires again: the pin-access segments that
+the full route had written with the default rule (``TAPER`` in the DEF) now
+carry the tree's rule, whose widths are the default ones, so their shapes
+are the same. A comparison of the DEF of the start and of the result finds
+190 nets of the start whose wiring text differs: the 130 clock nets, the 59
+nets whose pins changed and one neighbour.
+
+Figures
+-------
+
+From ``eco/clip/report.tcl`` (its own counts and slack against the start
+database) and the sign-off run below:
+
+==========================================  =============  =============  ============
+worst slack in ps, block (patch paths)      setup SS       setup FF       hold FF
+==========================================  =============  =============  ============
+start, release 1.0's own SPEF               +15.5 (+48.2)  +233.6         +6.1 (+40.1)
+placed and repaired, global-route estimate  +57.5 (+57.5)  +256.6         -19.3 (+42.3)
+routed and extracted                        +15.5 (+23.5)  +233.6         +6.1 (+38.7)
+==========================================  =============  =============  ============
+
+The hold figure of the estimate is not a miss of the patch: its paths hold
++42.3 ps, and the estimate of untouched nets differs from their extraction.
+The paths into the nine flops hold +23.5 ps at SS after the patch, against
++48.2 ps before it; the block's worst path is elsewhere and unchanged.
+
+The sign-off run of ``signoff/dinuba_vie_clip.toml`` with ``--record`` on
+that result (``build/signoff_runs/clip_full``, scripts of e16ab4f, limits
+and goals of df62d52) gave SIGNOFF FAIL: 29 checks passed, and only
+``goals`` failed, on ``nets_rerouted``: 221 against the bound of 140. The
+other figures: setup +15.5 ps at SS (``func``), hold +6.1 ps at FF, 0
+router markers, 0 judged DRC markers in the default draw, ``frozen`` 9 of
+9 with the 30 removed gates under ``except``, ``equiv`` and ``rtl`` 6 of 6,
+gate simulation 24 of 24, 68.97 mW, drop 1.466%, cells added 46, removed
+30, moved 0, resized 0. The 221 count more than the 136 nets that the patch
+and the router's one neighbour changed; the difference is clock nets whose
+pin-access segments the router wrote again with the tree's rule (see The
+route). The bound stays as derived: the next step is to put the clock
+nets' start wiring back after the route, not to widen the goal.
+
+Goals
+-----
+
+The goals of ``signoff/dinuba_vie_clip.toml`` bound what the patch needs:
+
+=================  =====  ==========================================================
+figure             bound  count
+=================  =====  ==========================================================
+``cells_added``    46     45 gates of the patch, one buffer of the repair on its nets
+``cells_removed``  30     the 30 gates that the rewired D pins leave driving nothing
+``cells_moved``    0      every start cell is locked
+``nets_rerouted``  140    46 new nets, 59 nets of the start whose pins change, 30
+                          removed nets, and up to five neighbours that the router
+                          may move while it clears its markers
+=================  =====  ==========================================================
+
+Fillers are not counted by the sign-off command's figures, and the
+placement comparison ignores them.
 
 What ran
 --------
+
+All in the clone of the clean build of ae4de78, on its release 1.0
+database, at 4 threads for the stage:
 
 ==============================================  ==============================================
 run                                             result
 ==============================================  ==============================================
 ``make clip-bench-on-release-1.0`` (e9bb5cd     passes: ``clip`` and ``regmap`` fail on
 and the test patches)                           release 1.0's RTL, the other ten runs pass
-``make clip-function``, same tree               SIGNOFF PARTIAL, figures above
-``signoff run ... --only equiv,rtl`` on an      equiv 6 of 6, rtl 6 of 6 (with ``scan_en``
-unrouted test result of the stage, start        at 0; scan outputs not compared)
-database of the d1f720b build
-``signoff run ... --only frozen`` on that       ports, pins, pin order, outline, clock tree,
-result                                          placement, M8 and M9 unchanged; 27 cells
-                                                added, none removed, resized or moved
-``make clip-eco``, start database of the        stopped in the detailed route: with the
-ae4de78 build, at a146114                       fillers in place, its passes over the block
-                                                ended on 341, then 312 markers
-``make clip-eco``, same, at cdc8e4d             fillers lifted until after the route, as the
-                                                flow has them; the first pass over the block
-                                                again passed 143, 207 and 287 markers at 30,
-                                                60 and 80% of its regions and ended on 341,
-                                                and its second pass stood at 312, so the
-                                                fillers were not the cause
-CI (``.ci/run``) on a fresh clone of a090bc5    12 passed, 0 failed in 14.2 minutes, with the
-                                                step on the patched copy
-CI on a fresh clone of 81559cd                  12 passed, 0 failed in 14.0 minutes
+function run of the copy, 1783f03               SIGNOFF PARTIAL, figures above
+``make clip-eco`` at a146114 and cdc8e4d        first RTL patch; the route kept 341, then 312
+                                                markers, with the fillers in place and lifted
+diagnostic copy of the stage at ada2af8, two    312 markers, every one on a clock net
+router passes with ``-output_drc``
+``make clip-eco`` at 9ac5835 (rule off the      routed clean; setup at SS -71.3 ps on the
+clock nets), first RTL patch                    patch paths, -37.9 after the flavor swap
+``make clip-eco`` at 1783f03, new RTL patch     routed clean, setup +15.5 ps (+23.7 patch);
+                                                sign-off counted 266 rerouted nets, 130 of
+                                                them clock nets rewritten without their rule
+DRC seed 10574 on that result's GDS             failed WELL.W.1 (1) and FIN.W.2 (10) at
+                                                x 184.38 um: empty sites of removed gates
+``make clip-eco`` at e16ab4f (spacing eased,    routed clean, figures above
+removed gates' sites filled)
+sign-off run with ``--record``, df62d52        SIGNOFF FAIL: 29 passed, ``goals`` failed
+limits and goals, on that result                (``nets_rerouted`` 221, at most 140)
+DRC seed 10574 on the final GDS                 passed: the window of the well marker clean
+CI (``.ci/run``) on a fresh clone of 22db8f8    12 passed, 0 failed in 21.4 minutes
 ==============================================  ==============================================
-
-The 27 cells of the test result are the 24 gates and three buffers of the
-repair. Its count of rerouted nets (56,937) was wrong, because the session
-extracted before writing the database, and the extraction reorders every
-wire's paths. The stage now times the start from release 1.0's own SPEF and
-extracts only once the database is written.
-
-The slack figures so far, in ps, for the block and (in parentheses) for the
-paths into the nine rewired flops, from the stage's log on the ae4de78
-database:
-
-==========================================  =============  =============  ============
-state                                       setup SS       setup FF       hold FF
-==========================================  =============  =============  ============
-start, release 1.0's own SPEF               +15.5 (+48.2)  +233.6         +6.1 (+40.1)
-placed and repaired, global-route estimate  +20.4 (+20.4)  +256.7         -19.3 (+47.9)
-==========================================  =============  =============  ============
-
-The hold figure of the estimate is not a miss of the patch: its paths hold
-+47.9 ps, and the routed start reads +6.1 ps for the block. The clip takes
-about 27 of the 48 ps that the nine paths had, because it sits after the
-output skid buffer's select, which starts at ``vout_tready`` and fans out to
-60 loads. If setup misses once routed, ``report.tcl`` swaps LVT cells on the
-worst path to SLVT in place, which moves no cell and changes no wire. A
-larger miss would call for a change of the RTL patch: the two flags
-computed from the buffer word and from the held value ahead of that select.
 
 What did not run
 ----------------
 
-* A finding of what the router's markers are. Both attempts routed the
-  whole block at 4 threads, about 17 minutes a pass, and the marker counts
-  of the first pass were the same in both. The next step is to read the
-  router's marker report of a pass (``-output_drc``, written at its end) and
-  the layers and nets it names, and to compare with release 1.0's timing
-  ECO, whose route of 431 changed cells ended at 0.
-* The routed result of the stage and everything after it: the sign-off run
-  of ``signoff/dinuba_vie_clip.toml``, the goals for ``cells_added``,
-  ``cells_moved`` and ``nets_rerouted``, release 1.1's views, its own checks,
-  the DRC seeds on its GDS and its layout picture.
-* Release 1.1's one unbroken ``make signoff`` from an empty clone, and
-  ``signoff run --release``.
-* Gate-level simulation of the copy, which sign-off's gate simulation makes
-  in its full run.
+* Release 1.1's one unbroken ``make signoff`` from an empty clone at one
+  commit, and ``signoff run signoff/dinuba_vie_clip.toml --release``. The
+  stage's first clean result came late in this round of work, and the run
+  takes about four hours.
+* The DRC seeds of ``make clip-drc-seeds`` on the final GDS, beyond those
+  named above (``signoff/pending``, drc_windows). The 21 seeds were chosen
+  by a reading of the deck's draw on the routed wires of the result of
+  1783f03, whose signal wires the final result shares but for one net (a
+  comparison of the two DEFs); the record of judged
+  windows is written only from the runs themselves.
+* A check that the new nets keep the tree's doubled spacing from clock
+  wires: the route held them to the default spacing only.

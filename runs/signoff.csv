@@ -17,3 +17,21 @@ dinuba_vie,setup_slack_ns,0.015494
 dinuba_vie,synth_cells,77677
 dinuba_vie,timed_endpoints,42202
 dinuba_vie,wire_length_um,368370
+dinuba_vie_clip,bench_cycles,66074
+dinuba_vie_clip,bench_full_view_pixels_per_cycle,0.958
+dinuba_vie_clip,bench_latency_cycles,28
+dinuba_vie_clip,bench_miss_delay_cycles,135
+dinuba_vie_clip,bench_pixels_per_cycle,0.986
+dinuba_vie_clip,cell_area_um2,11207.5
+dinuba_vie_clip,core_area_um2,25913.9
+dinuba_vie_clip,die_area_um2,27336.5
+dinuba_vie_clip,excepted_endpoints,1340
+dinuba_vie_clip,exceptions,15
+dinuba_vie_clip,hold_slack_ns,0.006069
+dinuba_vie_clip,max_delays_ns,1.8
+dinuba_vie_clip,period_ns,1
+dinuba_vie_clip,power_mw,68.9706
+dinuba_vie_clip,setup_slack_ns,0.015493
+dinuba_vie_clip,synth_cells,78327
+dinuba_vie_clip,timed_endpoints,42202
+dinuba_vie_clip,wire_length_um,368842
