@@ -211,6 +211,10 @@ removed gates' sites filled)
 sign-off run with ``--record``, df62d52        SIGNOFF FAIL: 29 passed, ``goals`` failed
 limits and goals, on that result                (``nets_rerouted`` 221, at most 140)
 DRC seed 10574 on the final GDS                 passed: the window of the well marker clean
+own checks on the final database, e16ab4f       scan shift (8 chains), four-state, floorplan
+                                                and targets (88 and 11 passed), views' checks
+                                                (LEF 16, Liberty 7 at each corner with outputs
+                                                within 0.12 ps, SDC 6 and 6): all pass
 CI (``.ci/run``) on a fresh clone of 22db8f8    12 passed, 0 failed in 21.4 minutes
 ==============================================  ==============================================
 
