@@ -208,7 +208,7 @@ DRC seed 10574 on that result's GDS             failed WELL.W.1 (1) and FIN.W.2 
                                                 x 184.38 um: empty sites of removed gates
 ``make clip-eco`` at e16ab4f (spacing eased,    routed clean, figures above
 removed gates' sites filled)
-sign-off run with ``--record``, df62d52        SIGNOFF FAIL: 29 passed, ``goals`` failed
+sign-off run with ``--record``, df62d52         SIGNOFF FAIL: 29 passed, ``goals`` failed
 limits and goals, on that result                (``nets_rerouted`` 221, at most 140)
 DRC seed 10574 on the final GDS                 passed: the window of the well marker clean
 own checks on the final database, e16ab4f       scan shift (8 chains), four-state, floorplan
