@@ -216,6 +216,7 @@ own checks on the final database, e16ab4f       scan shift (8 chains), four-stat
                                                 (LEF 16, Liberty 7 at each corner with outputs
                                                 within 0.12 ps, SDC 6 and 6): all pass
 CI (``.ci/run``) on a fresh clone of 22db8f8    12 passed, 0 failed in 21.4 minutes
+CI on a fresh clone of e8ed0ac, empty HOME      12 passed, 0 failed in 20.8 minutes
 ==============================================  ==============================================
 
 What did not run
