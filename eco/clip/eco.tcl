@@ -245,6 +245,61 @@ foreach rule [$block getNonDefaultRules] {
   }
 }
 utl::info FLW 1052 "Spacing of [llength $ndr_spacing] non-default layer rules set to the layers' own for the route."
+
+# The router reads every net and writes every net's wire back. On the
+# tree's nets it wrote the pin-access paths again under the tree's rule
+# where the start database has them without a rule (TAPER in DEF): the
+# same shapes in the same order, another rule in the wire, which the
+# sign-off command counts as rerouted (221 nets counted in the run of
+# e16ab4f, against 136 that the patch touches). So each untouched net with
+# a non-default rule keeps a copy of its wire, made before the route, in a
+# wire on no net, which the router does not read. After the route, where
+# the router's wire has the copy's paths and shapes in the copy's order
+# (leaving out the paths' rules, and the junction numbers, which are
+# offsets in the encoding and move with it), the copy goes back on the
+# net. A net whose shapes the router changed keeps the router's wire, and
+# is logged.
+proc wire_shapes {wire} {
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes {}
+  while {[$paths getNextPath $path]} {
+    set point [$path cget -point]
+    set iterm [$path cget -iterm]
+    set bterm [$path cget -bterm]
+    lappend shapes [list path [[$path cget -layer] getName] [$point getX] [$point getY] \
+      [$path cget -is_branch] [$path cget -is_short] \
+      [expr {$iterm eq "NULL" ? "" : [$iterm getId]}] [expr {$bterm eq "NULL" ? "" : [$bterm getName]}]]
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list shape $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+set kept_wires {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  if {[wire_shapes $copy] ne [wire_shapes [$net getWire]]} {
+    utl::error FLW 1053 "The copy of net [$net getName]'s wire differs from the wire."
+  }
+  dict set kept_wires [$net getName] [list $net $copy]
+}
+utl::info FLW 1054 "Wires of [dict size $kept_wires] untouched nets with a non-default rule copied."
+
 detailed_route -output_drc $::env(REPORTS_DIR)/clip_drc.rpt -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 1048 "Unrouted nets after the ECO's detailed route."
@@ -253,6 +308,22 @@ foreach item $ndr_spacing {
   lassign $item layer_rule spacing
   $layer_rule setSpacing $spacing
 }
+
+set restored 0
+set changed {}
+dict for {name item} $kept_wires {
+  lassign $item net copy
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [wire_shapes $wire] eq [wire_shapes $copy]} {
+    odb::dbWire_destroy $wire
+    $copy attach $net
+    incr restored
+  } else {
+    lappend changed $name
+    odb::dbWire_destroy $copy
+  }
+}
+utl::info FLW 1055 "Start wires put back on $restored nets; the router changed the shapes of [llength $changed] ([join $changed {, }])."
 
 # Fillers back, except under new cells
 # The router runs without fillers, as in the flow, where they come after
@@ -375,6 +446,7 @@ foreach corner {slow fast} {
 lappend timing_lines [timing "routed" $patched_registers]
 set record [open $::env(RESULTS_DIR)/clip_record.txt w]
 puts $record [list touched [dict size $touched]]
+puts $record [list wires_restored $restored [llength $changed]]
 puts $record [list registers [lmap inst $patched_registers {$inst getName}]]
 foreach line $timing_lines {
   puts $record [list timing {*}$line]
