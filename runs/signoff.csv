@@ -27,11 +27,11 @@ dinuba_vie_clip,core_area_um2,25913.9
 dinuba_vie_clip,die_area_um2,27336.5
 dinuba_vie_clip,excepted_endpoints,1340
 dinuba_vie_clip,exceptions,15
-dinuba_vie_clip,hold_slack_ns,0.006069
+dinuba_vie_clip,hold_slack_ns,0.00607
 dinuba_vie_clip,max_delays_ns,1.8
 dinuba_vie_clip,period_ns,1
 dinuba_vie_clip,power_mw,68.9706
-dinuba_vie_clip,setup_slack_ns,0.015493
+dinuba_vie_clip,setup_slack_ns,0.015494
 dinuba_vie_clip,synth_cells,78327
 dinuba_vie_clip,timed_endpoints,42202
-dinuba_vie_clip,wire_length_um,368842
+dinuba_vie_clip,wire_length_um,368836
