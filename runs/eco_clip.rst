@@ -9,7 +9,9 @@ bench changes are patches in ``eco/clip/`` that ``make clip-src`` applies to
 a copy, and ``make clip-eco`` edits the routed database. This record is of
 the ECO on the database of the clean build of ae4de78 (release 1.0's flow
 with supply pins connected at placement), in that clone, with the stage's
-scripts of e16ab4f.
+scripts of e16ab4f, and of release 1.1's release run at 7b92688, which
+rebuilt release 1.0 with the same figures and ran the stage on it
+(runs/release_1.1.rst).
 
 The RTL change
 --------------
@@ -131,6 +133,18 @@ are the same. A comparison of the DEF of the start and of the result finds
 190 nets of the start whose wiring text differs: the 130 clock nets, the 59
 nets whose pins changed and one neighbour.
 
+Since 7b92688 the stage keeps a copy of each clock net's wire before the
+route, in a wire on no net, which the router does not read. After the route
+it puts the copy back on each net whose paths and shapes the router left
+as they were, in the same order; the paths' rules and the junction numbers
+(offsets in the wire's encoding) are left out of that comparison. A net
+whose shapes changed keeps the router's wire and is named in the log. The
+step was tried first on the flow's own small asap7 design, ``gcd``, routed
+by the stock flow, with one signal net's wire removed and the detailed
+route run again as in the stage: without the step both of its clock nets'
+DEF text changed (``TAPER`` paths written again with the rule), and with it
+both equal the start, and only the removed net differs.
+
 Figures
 -------
 
@@ -143,6 +157,7 @@ worst slack in ps, block (patch paths)      setup SS       setup FF       hold F
 start, release 1.0's own SPEF               +15.5 (+48.2)  +233.6         +6.1 (+40.1)
 placed and repaired, global-route estimate  +57.5 (+57.5)  +256.6         -19.3 (+42.3)
 routed and extracted                        +15.5 (+23.5)  +233.6         +6.1 (+38.7)
+routed and extracted, release run 7b92688   +15.5 (+25.0)  +233.6         +6.1 (+38.7)
 ==========================================  =============  =============  ============
 
 The hold figure of the estimate is not a miss of the patch: its paths hold
@@ -161,8 +176,20 @@ gate simulation 24 of 24, 68.97 mW, drop 1.466%, cells added 46, removed
 30, moved 0, resized 0. The 221 count more than the 136 nets that the patch
 and the router's one neighbour changed; the difference is clock nets whose
 pin-access segments the router wrote again with the tree's rule (see The
-route). The bound stays as derived: the next step is to put the clock
+route). The bound stays as derived: the next step was to put the clock
 nets' start wiring back after the route, not to widen the goal.
+
+That step came in 7b92688. In release 1.1's release run, the stage put the
+start wires back on all 130 clock nets (the router had changed the shapes
+of none), and its report counts 46 nets created, 105 whose pins changed
+before routing and 60 of the start whose wires changed. The sign-off run
+of ``signoff/dinuba_vie_clip.toml`` in that run passed 29 checks, ``goals``
+among them with 136 rerouted nets (at most 140), and failed ``rebuilt``
+only: the views committed from the result of e16ab4f put ``vout_tready``'s
+setup constraint 1.2 to 1.6 ps away from the release run's, because the
+stage's route did not repeat (runs/release_1.1.rst). Its other figures are
+those above but for the patch paths' setup (+25.0 ps) and 368,836 um of
+wire.
 
 Goals
 -----
@@ -217,15 +244,22 @@ own checks on the final database, e16ab4f       scan shift (8 chains), four-stat
                                                 within 0.12 ps, SDC 6 and 6): all pass
 CI (``.ci/run``) on a fresh clone of 22db8f8    12 passed, 0 failed in 21.4 minutes
 CI on a fresh clone of e8ed0ac, empty HOME      12 passed, 0 failed in 20.8 minutes
+the flow's ``gcd`` routed by the stock flow,    without the step, both clock nets' DEF text
+the stage's wire copy and put-back around a     changed; with it, both equal the start
+second detailed route, 7b92688
+release run, ``make signoff RECORD=1`` at       release 1.0 SIGNOFF PASS; the ECO routed clean
+7b92688 from an empty clone (4 threads for the  and put back 130 clock wires; its sign-off
+stage)                                          SIGNOFF FAIL, 29 passed, ``rebuilt`` failed,
+                                                goals pass (136 rerouted); own checks pass
+``make clip-eco`` at 7b92688 in a second clone  41 nets wired otherwise than in the release
+on the release run's start database             run; patch setup +23.5 ps against +25.0 ps
 ==============================================  ==============================================
 
 What did not run
 ----------------
 
-* Release 1.1's one unbroken ``make signoff`` from an empty clone at one
-  commit, and ``signoff run signoff/dinuba_vie_clip.toml --release``. The
-  stage's first clean result came late in this round of work, and the run
-  takes about four hours.
+* A second unbroken ``make signoff`` with the release run's views, and a
+  search for why the stage's route does not repeat (runs/release_1.1.rst).
 * The DRC seeds of ``make clip-drc-seeds`` on the final GDS, beyond those
   named above (``signoff/pending``, drc_windows). The 21 seeds were chosen
   by a reading of the deck's draw on the routed wires of the result of
