@@ -260,11 +260,11 @@ What did not run
 
 * A second unbroken ``make signoff`` with the release run's views, and a
   search for why the stage's route does not repeat (runs/release_1.1.rst).
-* The DRC seeds of ``make clip-drc-seeds`` on the final GDS, beyond those
-  named above (``signoff/pending``, drc_windows). The 21 seeds were chosen
-  by a reading of the deck's draw on the routed wires of the result of
-  1783f03, whose signal wires the final result shares but for one net (a
-  comparison of the two DEFs); the record of judged
-  windows is written only from the runs themselves.
+* The DRC seeds of ``make clip-drc-seeds`` on the GDS of e16ab4f, beyond
+  seed 10574. They ran instead on the release run's GDS: the default draw
+  and 21 seeds judged all 285 windows, each with 0 judged markers
+  (runs/drc_windows_clip.txt). The 21 seeds were chosen by a reading of the
+  deck's draw on the routed wires of the result of 1783f03; the record of
+  judged windows is written only from the runs themselves.
 * A check that the new nets keep the tree's doubled spacing from clock
   wires: the route held them to the default spacing only.

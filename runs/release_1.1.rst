@@ -28,21 +28,23 @@ failing copies, views' checks                           +6.07 ps, 368,370 um, 68
                                                         every own check passes and every failing copy
                                                         fails; Liberty outputs within 0.13 ps
 release 1.1 in that run: the patched bench on release   the bench fails on ``clip`` and ``regmap`` as it
-1.0's RTL, ``make clip-eco``, views, ``signoff run      must; SIGNOFF FAIL: 29 passed, ``rebuilt``
-signoff/dinuba_vie_clip.toml``, own checks, views'      failed (below); scan shift (8 chains, 1,714
-checks                                                  cycles), four-state, floorplan and targets (88
+1.0's RTL, ``make clip-eco``, views, the sign-off run   must; SIGNOFF FAIL: 29 passed, ``rebuilt``
+of the clip configuration, own checks, views' checks    failed (below); scan shift (8 chains, 1,714
+                                                        cycles), four-state, floorplan and targets (88
                                                         and 11 passed), views' checks (LEF 16, Liberty 7
                                                         at each corner, outputs within 0.13 ps, SDC 6
                                                         and 6) pass
 ``make clip-eco`` again at 7b92688 in a second clone,   every cell placed alike; 41 nets wired otherwise;
-on a copy of the release run's start database, at the   patch setup at SS +23.5 ps against the release
-same time as the release run's own checks               run's +25.0 ps
+on a copy of the release run's start database, while    patch setup at SS +23.5 ps against the release
+the release run built release 1.0's views and sign-off  run's +25.0 ps
 ``signoff run signoff/dinuba_vie_clip.toml --release``  SIGNOFF PASS, 31 passed: ``rebuilt`` 6 of 6 with
 at 49689bb, on the release run's database               the release run's views, ``record`` 20 of 20
                                                         against ``runs/signoff.csv``, ``lock`` 2 of 2
-the 22 draws of ``make clip-drc-seeds`` (the default   10 of 22 draws done, each PASS with 0 judged
-and 21 seeds), on a copy of the release run's GDS        markers; the other 12 still running
-CI (``.ci/run``) on a fresh clone after 7b92688          not run yet
+the 22 draws of ``make clip-drc-seeds`` (the default    each of the 22 PASS with 0 judged markers; all
+and 21 seeds), on a copy of the release run's GDS       285 windows judged, the last by the 22nd draw
+(the same file by SHA-1), at 7b92688                    (``runs/drc_windows_clip.txt``)
+CI (``.ci/run``) on a fresh clone of eb79b7b, empty     12 passed, 0 failed in 16.7 minutes
+HOME
 ======================================================  ==================================================
 
 The release run's verdict lines, and the release check's::
@@ -94,13 +96,13 @@ in three Liberty entries beyond the check's tolerance, all of them
 ``vout_tready``'s setup constraint, which reaches the new gates through the
 load select:
 
-==========  ==============  =========  =====
-view        entry           committed  built
-==========  ==============  =========  =====
-FF          rise constraint 87.159     85.849
-TT          rise constraint 112.614    111.413
-TT          fall constraint 137.415    135.837
-==========  ==============  =========  =====
+==========  ===============  =========  =======
+view        entry            committed  built
+==========  ===============  =========  =======
+FF          rise constraint  87.159     85.849
+TT          rise constraint  112.614    111.413
+TT          fall constraint  137.415    135.837
+==========  ===============  =========  =======
 
 The LEF, both SDCs and the SS view were equal. The start database and the
 patched synthesis were the same files in both runs, and the stage ran at
@@ -148,8 +150,6 @@ item                           figure and reason
 ``clip_eco_repeat``            the ECO stage does not repeat at its fixed 4 threads: 41 nets wired
                                otherwise on equal inputs, patch setup +25.0 against +23.5 ps; cause not
                                found
-``drc_windows``                release 1.1's GDS: the 22 draws meant to judge all 285 windows have not
-                               all ended (``signoff/pending``)
 =============================  ==========================================================================
 
 The SRAM views exist at the typical corner only, so every figure that rests
