@@ -54,19 +54,14 @@ clip-bench-on-release-1.0: clip-src
 # GDS in the clip variant. CLIP_START is the folder of the start database,
 # release 1.0's eco results unless given. The stage runs again when the
 # content of its scripts or of the start and synthesis databases changes.
-# The flow steps run through eco/clip/run_eco.sh, in a fixed folder
-# (CLIP_STAGE) with a fixed environment, because the ECO's detailed route
-# follows the heap layout of the process (the script says how this was
-# found); a second ECO run on the machine waits for the first.
 CLIP_START ?= $(ECO_RESULTS)
-CLIP_STAGE ?= /var/tmp/dinuba_vie_clip_eco
 CLIP_WORK ?= $(abspath $(CLIP)/flow)
 CLIP_REPORT ?= $(abspath $(CLIP))/eco_report.txt
 CLIP_SYNTH_ODB = $(abspath $(CLIP)/flow/results/asap7/dinuba_vie/base/1_synth.odb)
 CLIP_RESULTS = $(CLIP_WORK)/results/asap7/dinuba_vie/clip
 CLIP_STAMP = $(CLIP_WORK)/stamps/clip-eco.sha
 CLIP_INPUTS = flow/config.mk flow/scripts/route_layers.tcl \
-	$(addprefix eco/clip/,config.mk patch.py eco.tcl timing.tcl report.tcl run_eco.sh) \
+	$(addprefix eco/clip/,config.mk patch.py eco.tcl timing.tcl report.tcl) \
 	$(addprefix $(CLIP_START)/,6_final.odb 6_1_fill.sdc 6_final.spef) $(CLIP_SYNTH_ODB)
 
 .PHONY: clip-eco
@@ -77,7 +72,11 @@ clip-eco: $(if $(filter $(ECO_RESULTS),$(CLIP_START)),eco) clip-synth
 		echo "clip-eco is up to date"; \
 	else \
 		rm -f $(CLIP_STAMP) && \
-		eco/clip/run_eco.sh $(CLIP_STAGE) $(abspath $(CLIP_START)) $(CLIP_SYNTH_ODB) $(CLIP_WORK) \
-			$(CLIP_REPORT) $(FLOW_HOME) '$(DONT_USE_CELLS)' && \
+		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath eco/clip/config.mk) \
+			WORK_HOME=$(CLIP_WORK) FLOW_VARIANT=clip NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+			CLIP_START_ODB=$(abspath $(CLIP_START))/6_final.odb CLIP_START_SDC=$(abspath $(CLIP_START))/6_1_fill.sdc \
+			CLIP_START_SPEF=$(abspath $(CLIP_START))/6_final.spef \
+			CLIP_SYNTH_ODB=$(CLIP_SYNTH_ODB) CLIP_REPORT=$(CLIP_REPORT) \
+			do-clip do-6_report do-gds && \
 		mkdir -p $(dir $(CLIP_STAMP)) && echo $$hash > $(CLIP_STAMP); \
 	fi

@@ -99,11 +99,22 @@ foreach line $patch_lines {
 utl::info FLW 1045 "Patch: [llength $gates] gates, [llength $patched_registers] registers rewired, [llength $removed] gates removed."
 
 # Nets that the removed gates and the rewired pins leave without any pin
-# are removed too.
+# are removed too, in the order of their names. The order decides which
+# numbers the nets of the repair below take from the freed ones, and with
+# them the order of the nets in the database and the router's order of
+# work. A sort of the net handles themselves would order them by address:
+# before this, the database after the global route differed from run to
+# run on the same inputs, by the order of its nets alone.
+set unwired_names {}
+foreach net $unwired {
+  if {$net ne "NULL"} {
+    lappend unwired_names [$net getName]
+  }
+}
 set kept {}
 set emptied 0
-foreach net [lsort -unique $unwired] {
-  if {$net eq "NULL"} continue
+foreach name [lsort -unique $unwired_names] {
+  set net [$block findNet $name]
   if {![$net isSpecial] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
     odb::dbNet_destroy $net
     incr emptied
@@ -294,7 +305,7 @@ foreach net [$block getNets] {
   set copy [odb::dbWire_create $block]
   $copy append [$net getWire]
   if {[wire_shapes $copy] ne [wire_shapes [$net getWire]]} {
-    utl::error FLW 1053 "The copy of net [$net getName]'s wire differs from the wire."
+    utl::error FLW 1056 "The copy of net [$net getName]'s wire differs from the wire."
   }
   dict set kept_wires [$net getName] [list $net $copy]
 }
