@@ -9,9 +9,10 @@ bench changes are patches in ``eco/clip/`` that ``make clip-src`` applies to
 a copy, and ``make clip-eco`` edits the routed database. This record is of
 the ECO on the database of the clean build of ae4de78 (release 1.0's flow
 with supply pins connected at placement), in that clone, with the stage's
-scripts of e16ab4f, and of release 1.1's release run at 7b92688, which
+scripts of e16ab4f; of release 1.1's release run at 7b92688, which
 rebuilt release 1.0 with the same figures and ran the stage on it
-(runs/release_1.1.rst).
+(runs/release_1.1.rst); and of the runs that found why the stage did not
+repeat, with the stage of 8b79bdd that does (Repeatability).
 
 The RTL change
 --------------
@@ -145,6 +146,69 @@ route run again as in the stage: without the step both of its clock nets'
 DEF text changed (``TAPER`` paths written again with the rule), and with it
 both equal the start, and only the removed net differs.
 
+Repeatability
+-------------
+
+Release 1.1's release run of 7b92688 failed ``rebuilt`` because the stage
+did not repeat: on the same start database and synthesis, at its fixed 4
+threads, a second run wired 41 nets otherwise (runs/release_1.1.rst). The
+runs below looked for the cause, all on a copy of that run's start
+database (SHA-1 79c42ba4) and the same patched synthesis (003fa693), with
+the stage's scripts of 5a5075c unless named. The router's track assignment
+prints a count of wires (DRT-0186), and that count is the first line of
+the logs to differ between routes:
+
+=====================================================  =====================================================
+run                                                    result
+=====================================================  =====================================================
+the release run, and a second clone's run, 7b92688     28,463 and 62,127 wires, patch setup at SS +25.0
+                                                       ps; 28,569 and 62,098 wires, +23.5 ps
+four copies of the stage that write the guides and     the four guide files equal, and the four databases
+the database after the incremental global route and    equal byte for byte
+stop; two of them with the address space's
+randomization off (``setarch -R``)
+two copies that write the guides and run on to the     the two final databases equal byte for byte
+end, one with randomization off                        (patch setup +26.2 ps); two more such copies,
+                                                       started 75 s apart, gave the same track
+                                                       assignment (28,446 and 62,174 wires) and were
+                                                       stopped after it
+the stage in a fixed folder under ``env -i``           three runs, three routes: from the two clones in
+(``eco/clip/run_eco.sh`` of 95b9ffa), run from two     the same folder, 28,569 and 62,098 wires (the
+clones, and once in a folder whose name is one         second clone's route of 7b92688, its database
+letter apart                                           byte for byte) and 28,483 and 62,112; in the other
+                                                       folder, 28,471 and 62,103
+three copies that write only the database after the    three databases, all different; the guides of each
+incremental global route and stop                      net equal, the order of the nets differs
+=====================================================  =====================================================
+
+So the environment was not the cause, and the fixed folder of 95b9ffa was
+taken back in 8b79bdd. The last comparison pointed to the stage itself.
+Before placing the new gates, the stage removes the nets that the patch
+leaves without pins, and it took them in the order of ``lsort -unique`` on
+their handles. A handle's text holds the object's address, so that order
+changed with the heap from run to run. The order of removal decides which
+freed numbers the nets of the repair's buffer take, so the order of the
+nets in the database changed, and the router works in that order. Since
+8b79bdd the stage takes those nets in the order of their names. That the
+copies which also wrote the guides repeated is taken as chance: the
+address order of the 30 handles changes only now and then.
+
+With 8b79bdd:
+
+=====================================================  =====================================================
+run                                                    result
+=====================================================  =====================================================
+ten copies that write the database after the           ten databases equal byte for byte (SHA-1
+incremental global route and stop, with work folders   4939095c)
+of five name lengths and an extra variable of random
+length in each environment
+``make clip-eco`` in two clones (paths of different    the same database (SHA-1 1d532216), DEF and
+lengths, one with ``RECORD=1`` and its own HOME),      netlist byte for byte; the GDS and SPEF differ only
+started together                                       in their time stamps; 28,569 and 62,098 wires,
+                                                       patch setup at SS +23.5 ps, FF +234.0 ps, 130
+                                                       clock wires put back
+=====================================================  =====================================================
+
 Figures
 -------
 
@@ -156,8 +220,9 @@ worst slack in ps, block (patch paths)      setup SS       setup FF       hold F
 ==========================================  =============  =============  ============
 start, release 1.0's own SPEF               +15.5 (+48.2)  +233.6         +6.1 (+40.1)
 placed and repaired, global-route estimate  +57.5 (+57.5)  +256.6         -19.3 (+42.3)
-routed and extracted                        +15.5 (+23.5)  +233.6         +6.1 (+38.7)
+routed and extracted, e16ab4f               +15.5 (+23.5)  +233.6         +6.1 (+38.7)
 routed and extracted, release run 7b92688   +15.5 (+25.0)  +233.6         +6.1 (+38.7)
+routed and extracted, 8b79bdd (two runs)    +15.5 (+23.5)  +233.6         +6.1 (+38.7)
 ==========================================  =============  =============  ============
 
 The hold figure of the estimate is not a miss of the patch: its paths hold
@@ -190,6 +255,13 @@ setup constraint 1.2 to 1.6 ps away from the release run's, because the
 stage's route did not repeat (runs/release_1.1.rst). Its other figures are
 those above but for the patch paths' setup (+25.0 ps) and 368,836 um of
 wire.
+
+Since 8b79bdd the stage repeats (Repeatability), and its two runs give the
+figures of the run of e16ab4f on the patch paths. ``make clip-handoff`` on
+the result of one of the two runs built the LEF, the three Liberty views
+and both SDCs equal byte for byte to those under ``views/release_1.1``
+(ccab408, built from the first staged run of 95b9ffa, whose route was the
+same).
 
 Goals
 -----
@@ -253,18 +325,27 @@ stage)                                          SIGNOFF FAIL, 29 passed, ``rebui
                                                 goals pass (136 rerouted); own checks pass
 ``make clip-eco`` at 7b92688 in a second clone  41 nets wired otherwise than in the release
 on the release run's start database             run; patch setup +23.5 ps against +25.0 ps
+copies of the stage of 5a5075c and of 95b9ffa,  the cause: the order of removal of the emptied
+and of 8b79bdd, on a copy of that database      nets; see Repeatability for each run
+(Repeatability)
+``make clip-eco`` at 8b79bdd in two clones      the same database; routed clean, 130 clock wires
+                                                put back, patch setup +23.5 ps
 ==============================================  ==============================================
 
 What did not run
 ----------------
 
-* A second unbroken ``make signoff`` with the release run's views, and a
-  search for why the stage's route does not repeat (runs/release_1.1.rst).
+* An unbroken ``make signoff`` that ends with both sign-off runs passing;
+  the one of 8b79bdd had not ended when this was written
+  (runs/release_1.1.rst).
 * The DRC seeds of ``make clip-drc-seeds`` on the GDS of e16ab4f, beyond
-  seed 10574. They ran instead on the release run's GDS: the default draw
-  and 21 seeds judged all 285 windows, each with 0 judged markers
+  seed 10574. They ran on the release run's GDS of 7b92688: the default
+  draw and 21 seeds judged all 285 windows, each with 0 judged markers
   (runs/drc_windows_clip.txt). The 21 seeds were chosen by a reading of the
   deck's draw on the routed wires of the result of 1783f03; the record of
   judged windows is written only from the runs themselves.
+* A search of the router itself for orders that follow addresses: the
+  repeat of the stage rests on the runs under Repeatability, on this
+  machine.
 * A check that the new nets keep the tree's doubled spacing from clock
   wires: the route held them to the default spacing only.

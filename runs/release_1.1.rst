@@ -5,14 +5,25 @@ Release 1.1 of ``dinuba_vie`` is release 1.0 with the functional ECO
 ``clip``, which keeps every component on ``vout_tdata`` in 4 to 1019
 (specification, section Output codes; runs/eco_clip.rst). Its release run
 is of commit 7b92688. That run did not end with both sign-off runs
-passing: release 1.0 passed, and release 1.1's sign-off failed ``rebuilt``.
-The release check, ``signoff run signoff/dinuba_vie_clip.toml --release``,
-passed on the release run's database once its views were committed, but
-the unbroken run at one commit with both sign-off runs passing, which a
-release needs, has not been made: **release 1.1 is not signed off.** The
-commits after 7b92688 add the views
-and figures of the release run (49689bb), this record, the ECO record and
-the README; none changes the RTL, the flow or the ECO stage.
+passing: release 1.0 passed, and release 1.1's sign-off failed ``rebuilt``,
+because the ECO stage's route did not repeat. **Release 1.1 is not signed
+off.**
+
+The cause was found afterwards and fixed in 8b79bdd: the stage removed the
+nets that the patch empties in an order that followed their addresses, so
+the order of the nets in the database, and with it the router's work,
+changed from run to run (runs/eco_clip.rst, section Repeatability). Two
+runs of the fixed stage in two clones gave the same database, and the
+views that ``make clip-handoff`` built from it equal those under
+``views/release_1.1`` (ccab408) byte for byte. A
+new release run, ``make signoff RECORD=1`` at 8b79bdd in an empty clone
+with an empty HOME, started at 06:34 UTC on 24 December; it had not ended
+when this record was last written, and nothing of it is recorded here.
+
+This record is of the release run of 7b92688. The commits after it add
+the views and figures of that run (49689bb), the records and the README,
+the fix of the stage (8b79bdd, after 95b9ffa, which ran the stage in a
+fixed folder and was taken back) and the views of the fixed stage.
 
 What ran
 --------
@@ -45,6 +56,9 @@ and 21 seeds), on a copy of the release run's GDS       285 windows judged, the 
 (the same file by SHA-1), at 7b92688                    (``runs/drc_windows_clip.txt``)
 CI (``.ci/run``) on a fresh clone of eb79b7b, empty     12 passed, 0 failed in 16.7 minutes
 HOME
+copies of the stage on a copy of the release run's      the cause of the route's difference, and its fix
+start database, and ``make clip-eco`` at 8b79bdd in     (8b79bdd): both runs of the fixed stage gave the
+two clones (runs/eco_clip.rst, Repeatability)           same database, patch setup +23.5 ps
 ======================================================  ==================================================
 
 The release run's verdict lines, and the release check's::
@@ -115,22 +129,17 @@ nets' wiring differs. The logs agree up to the router's track assignment,
 whose count of wires is the first line to differ (28,463 vertical and
 62,127 horizontal wires against 28,569 and 62,098), and the router's first
 pass then ended on 181 markers against 166; both routes ended on 0. The
-cause is not found: the global route's guides were not written, and no
-run has yet tried the stage with one router thread or with the address
-space's randomization off.
+cause is found: the stage removed the emptied nets in an order that
+followed their addresses (runs/eco_clip.rst, section Repeatability).
 
-The views are now the release run's (49689bb), so that the kept views are
-those of the database that this record describes. No unbroken ``make
-signoff`` has yet passed with them, and one may fail again for the same
-reason until the stage repeats.
+The views were then made those of the release run (49689bb). Since the
+fix, they are the fixed stage's (ccab408).
 
 What did not run
 ----------------
 
-* A second unbroken ``make signoff`` at 49689bb or later: it takes four
-  hours.
-* A search for the cause of the route's difference, beyond the comparison
-  of logs and DEF above.
+* An unbroken ``make signoff`` of the fixed stage that has ended: the run
+  of 8b79bdd had not ended when this was written.
 * The flow's own ``make lvs``, which fails as installed. LVS is sign-off's
   trace of the GDS.
 * A check that the ECO's new nets keep the clock tree's doubled spacing
@@ -145,11 +154,8 @@ item                           figure and reason
 =============================  ==========================================================================
 ``release_1.1_run``            the unbroken ``make signoff`` at 7b92688 passed 24 of 25 steps; release
                                1.1's sign-off failed ``rebuilt`` on three Liberty entries, 1.2 to 1.6 ps
-                               apart, because the ECO stage's route did not repeat the run that the
-                               committed views came from
-``clip_eco_repeat``            the ECO stage does not repeat at its fixed 4 threads: 41 nets wired
-                               otherwise on equal inputs, patch setup +25.0 against +23.5 ps; cause not
-                               found
+                               apart, because the ECO stage's route did not repeat; the stage is fixed
+                               (8b79bdd), and no release run of it is recorded
 =============================  ==========================================================================
 
 The SRAM views exist at the typical corner only, so every figure that rests
