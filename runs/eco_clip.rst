@@ -168,8 +168,8 @@ the database after the incremental global route and    equal byte for byte
 stop; two of them with the address space's
 randomization off (``setarch -R``)
 two copies that write the guides and run on to the     the two final databases equal byte for byte
-end, one with randomization off                        (patch setup +26.2 ps); two more such copies,
-                                                       started 75 s apart, gave the same track
+end, one with randomization off (a third, started      (patch setup +26.2 ps); two more such copies,
+with them, was stopped to free memory)                 started 75 s apart, gave the same track
                                                        assignment (28,446 and 62,174 wires) and were
                                                        stopped after it
 the stage in a fixed folder under ``env -i``           three runs, three routes: from the two clones in
@@ -177,8 +177,9 @@ the stage in a fixed folder under ``env -i``           three runs, three routes:
 clones, and once in a folder whose name is one         second clone's route of 7b92688, its database
 letter apart                                           byte for byte) and 28,483 and 62,112; in the other
                                                        folder, 28,471 and 62,103
-three copies that write only the database after the    three databases, all different; the guides of each
-incremental global route and stop                      net equal, the order of the nets differs
+three copies that write only the database after the    three databases, all different; in two of them,
+incremental global route and stop                      read back and compared, each net's guides are
+                                                       equal and the order of the nets differs
 =====================================================  =====================================================
 
 So the environment was not the cause, and the fixed folder of 95b9ffa was
@@ -193,7 +194,7 @@ nets in the database changed, and the router works in that order. Since
 copies which also wrote the guides repeated is taken as chance: the
 address order of the 30 handles changes only now and then.
 
-With 8b79bdd:
+With the stage's script of 8b79bdd:
 
 =====================================================  =====================================================
 run                                                    result
@@ -330,6 +331,9 @@ and of 8b79bdd, on a copy of that database      nets; see Repeatability for each
 (Repeatability)
 ``make clip-eco`` at 8b79bdd in two clones      the same database; routed clean, 130 clock wires
                                                 put back, patch setup +23.5 ps
+``make clip-handoff`` and ``make                views equal to those of ccab408 byte for byte;
+clip-check-handoff`` after one of them          LEF 16, Liberty 7 at each corner (outputs within
+                                                0.13 ps), SDC 6 and 6 passed
 ==============================================  ==============================================
 
 What did not run

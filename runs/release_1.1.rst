@@ -59,6 +59,11 @@ HOME
 copies of the stage on a copy of the release run's      the cause of the route's difference, and its fix
 start database, and ``make clip-eco`` at 8b79bdd in     (8b79bdd): both runs of the fixed stage gave the
 two clones (runs/eco_clip.rst, Repeatability)           same database, patch setup +23.5 ps
+``make clip-handoff`` and ``make clip-check-handoff``   the six views equal to those committed at ccab408
+after one of those runs                                 byte for byte; LEF 16, Liberty 7 at each corner
+                                                        (outputs within 0.13 ps), SDC 6 and 6 passed
+CI (``.ci/run``) on a fresh clone of 46fea2e, empty     12 passed, 0 failed in 18.6 minutes
+HOME
 ======================================================  ==================================================
 
 The release run's verdict lines, and the release check's::
