@@ -331,8 +331,9 @@ and of 8b79bdd, on a copy of that database      nets; see Repeatability for each
 (Repeatability)
 ``make clip-eco`` at 8b79bdd in two clones      the same database; routed clean, 130 clock wires
                                                 put back, patch setup +23.5 ps
-``make clip-handoff`` and ``make                views equal to those of ccab408 byte for byte;
-clip-check-handoff`` after one of them          LEF 16, Liberty 7 at each corner (outputs within
+``make clip-handoff`` and the views' checks     views equal to those of ccab408 byte for byte;
+(``make clip-check-handoff``) after one of      LEF 16, Liberty 7 at each corner (outputs within
+those runs
                                                 0.13 ps), SDC 6 and 6 passed
 ==============================================  ==============================================
 
