@@ -344,9 +344,11 @@ What did not run
   the one of 8b79bdd had not ended when this was written
   (runs/release_1.1.rst).
 * The DRC seeds of ``make clip-drc-seeds`` on the GDS of e16ab4f, beyond
-  seed 10574. They ran on the release run's GDS of 7b92688: the default
-  draw and 21 seeds judged all 285 windows, each with 0 judged markers
-  (runs/drc_windows_clip.txt). The 21 seeds were chosen by a reading of the
+  seed 10574. They ran on the release run's GDS of 7b92688, where the
+  default draw and 21 seeds judged all 285 windows, each with 0 judged
+  markers, and again on the GDS of the fixed stage of 8b79bdd, where the
+  same 22 draws each passed and judged all 285 windows, with the same count
+  of new windows at each seed (runs/drc_windows_clip.txt, now of that GDS). The 21 seeds were chosen by a reading of the
   deck's draw on the routed wires of the result of 1783f03; the record of
   judged windows is written only from the runs themselves.
 * A search of the router itself for orders that follow addresses: the

@@ -53,7 +53,7 @@ at 49689bb, on the release run's database               the release run's views,
                                                         against ``runs/signoff.csv``, ``lock`` 2 of 2
 the 22 draws of ``make clip-drc-seeds`` (the default    each of the 22 PASS with 0 judged markers; all
 and 21 seeds), on a copy of the release run's GDS       285 windows judged, the last by the 22nd draw
-(the same file by SHA-1), at 7b92688                    (``runs/drc_windows_clip.txt``)
+(the same file by SHA-1), at 7b92688                    (``runs/drc_windows_clip.txt`` at 5a5075c)
 CI (``.ci/run``) on a fresh clone of eb79b7b, empty     12 passed, 0 failed in 16.7 minutes
 HOME
 copies of the stage on a copy of the release run's      the cause of the route's difference, and its fix
@@ -64,6 +64,9 @@ after one of those runs                                 byte for byte; LEF 16, L
                                                         (outputs within 0.13 ps), SDC 6 and 6 passed
 CI (``.ci/run``) on a fresh clone of 46fea2e, empty     12 passed, 0 failed in 18.6 minutes
 HOME
+the 22 draws of ``make clip-drc-seeds`` on the GDS of   each of the 22 PASS; all 285 windows judged, the
+one of the two runs of the fixed stage, 8b79bdd         last by the 22nd draw (``runs/drc_windows_clip.txt``
+                                                        now records this GDS)
 ======================================================  ==================================================
 
 The release run's verdict lines, and the release check's::
