@@ -64,6 +64,7 @@ after one of those runs                                 byte for byte; LEF 16, L
                                                         (outputs within 0.13 ps), SDC 6 and 6 passed
 CI (``.ci/run``) on a fresh clone of 46fea2e, empty     12 passed, 0 failed in 18.6 minutes
 HOME
+CI on a fresh clone of 4c81b2f, empty HOME              12 passed, 0 failed in 16.7 minutes
 the 22 draws of ``make clip-drc-seeds`` on the GDS of   each of the 22 PASS; all 285 windows judged, the
 one of the two runs of the fixed stage, 8b79bdd         last by the 22nd draw (``runs/drc_windows_clip.txt``
                                                         now records this GDS)
