@@ -34,4 +34,4 @@ dinuba_vie_clip,power_mw,68.9706
 dinuba_vie_clip,setup_slack_ns,0.015494
 dinuba_vie_clip,synth_cells,78327
 dinuba_vie_clip,timed_endpoints,42202
-dinuba_vie_clip,wire_length_um,368836
+dinuba_vie_clip,wire_length_um,368842
