@@ -11,8 +11,9 @@ the ECO on the database of the clean build of ae4de78 (release 1.0's flow
 with supply pins connected at placement), in that clone, with the stage's
 scripts of e16ab4f; of release 1.1's release run at 7b92688, which
 rebuilt release 1.0 with the same figures and ran the stage on it
-(runs/release_1.1.rst); and of the runs that found why the stage did not
-repeat, with the stage of 8b79bdd that does (Repeatability).
+(runs/release_1.1.rst); of the runs that found why the stage did not
+repeat, with the stage of 8b79bdd that does (Repeatability); and of
+release 1.1's release run at fc82580, whose sign-off passed.
 
 The RTL change
 --------------
@@ -208,6 +209,10 @@ lengths, one with ``RECORD=1`` and its own HOME),      netlist byte for byte; th
 started together                                       in their time stamps; 28,569 and 62,098 wires,
                                                        patch setup at SS +23.5 ps, FF +234.0 ps, 130
                                                        clock wires put back
+release 1.1's release run at fc82580, from an empty    the DEF, netlist and SPEF (but for its date) equal
+clone, on its own rebuilt start database               those two runs'; the database file differs in 464
+                                                       bytes at one place, not traced; 28,569 and 62,098
+                                                       wires, patch setup +23.5 ps; ``rebuilt`` passed
 =====================================================  =====================================================
 
 Figures
@@ -224,6 +229,7 @@ placed and repaired, global-route estimate  +57.5 (+57.5)  +256.6         -19.3 
 routed and extracted, e16ab4f               +15.5 (+23.5)  +233.6         +6.1 (+38.7)
 routed and extracted, release run 7b92688   +15.5 (+25.0)  +233.6         +6.1 (+38.7)
 routed and extracted, 8b79bdd (two runs)    +15.5 (+23.5)  +233.6         +6.1 (+38.7)
+routed and extracted, release run fc82580   +15.5 (+23.5)  +233.6         +6.1 (+38.7)
 ==========================================  =============  =============  ============
 
 The hold figure of the estimate is not a miss of the patch: its paths hold
@@ -333,16 +339,16 @@ and of 8b79bdd, on a copy of that database      nets; see Repeatability for each
                                                 put back, patch setup +23.5 ps
 ``make clip-handoff`` and the views' checks     views equal to those of ccab408 byte for byte;
 (``make clip-check-handoff``) after one of      LEF 16, Liberty 7 at each corner (outputs within
-those runs
-                                                0.13 ps), SDC 6 and 6 passed
+those runs                                      0.13 ps), SDC 6 and 6 passed
+release run, ``make signoff RECORD=1`` at       both SIGNOFF PASS; the ECO's DEF, netlist and
+fc82580 from an empty clone                     SPEF equal those of 8b79bdd's two runs, patch
+                                                setup +23.5 ps, 136 nets rerouted; own checks
+                                                and views' checks pass
 ==============================================  ==============================================
 
 What did not run
 ----------------
 
-* An unbroken ``make signoff`` that ends with both sign-off runs passing;
-  the one of 8b79bdd had not ended when this was written
-  (runs/release_1.1.rst).
 * The DRC seeds of ``make clip-drc-seeds`` on the GDS of e16ab4f, beyond
   seed 10574. They ran on the release run's GDS of 7b92688, where the
   default draw and 21 seeds judged all 285 windows, each with 0 judged
