@@ -44,7 +44,11 @@ in two other clones                                     equal; the database file
 the 22 draws of ``make clip-drc-seeds`` (the default    each of the 22 PASS; all 285 windows judged, the
 and 21 seeds), on the GDS of one run of the stage at    last by the 22nd draw (``runs/drc_windows_clip.txt``)
 8b79bdd, whose DEF the release run's equals
-CI (``.ci/run``) on a fresh clone, empty HOME           see CI below
+``signoff run ... --release`` again at 74b2e48 (these   SIGNOFF PASS, 31 passed
+records and the emptied ``signoff/pending``), same
+database
+CI (``.ci/run``) on a fresh clone of 74b2e48, empty     12 passed, 0 failed in 19.4 minutes
+HOME
 ======================================================  ==================================================
 
 The release run's verdict lines::
@@ -66,7 +70,9 @@ and ``lock`` 2 of 2. A first start of that check, beside ``make
 clip-picture`` in the same clone, failed ``bench`` and ``mutants`` on a
 missing case file: the picture's make target rebuilt the patched copy,
 cases and all, while the bench read it. It was stopped, and the check above
-was run again alone on the same database.
+was run again alone on the same database. It was run once more at 74b2e48,
+after the records and ``signoff/pending`` were brought up to date, with the
+same verdict line.
 
 Release 1.1's figures
 ---------------------
