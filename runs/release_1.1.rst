@@ -49,6 +49,7 @@ records and the emptied ``signoff/pending``), same
 database
 CI (``.ci/run``) on a fresh clone of 74b2e48, empty     12 passed, 0 failed in 19.4 minutes
 HOME
+CI on a fresh clone of aab4f6a, empty HOME              12 passed, 0 failed in 18.5 minutes
 ======================================================  ==================================================
 
 The release run's verdict lines::
