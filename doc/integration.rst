@@ -92,12 +92,17 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_fabric_n`` are asynchronous, active low, and may be
-asserted independently, each domain alone. Hold each low for at least two
-cycles of its clock. The fabric reset must also reset the interconnect port
+asserted independently, each domain alone. Hold each low for at least the
+minimum pulse given in the specification, section Clocks, resets and modes.
+The fabric reset must also reset the interconnect port
 that the block's AXI4 master connects to, so that every transaction
 outstanding on that port is cancelled. The block keeps no record of such
 transactions across the reset, and read data of a cancelled burst would
-otherwise be taken as the data of a new request. The pins are bounded to
+otherwise be taken as the data of a new request. Hold the port in reset
+from the fall of ``rst_fabric_n`` until four ``clk_fabric`` edges after it
+rises. The block's own reset takes effect up to three edges after the fall
+and ends up to four edges after the rise, and until it takes effect the
+master can still drive a valid. The pins are bounded to
 1.0 ns from the pin to each synchronizer's first stage.
 
 Port budgets

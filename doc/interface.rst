@@ -37,6 +37,7 @@ port               dir    width   description
 ``vin_tdata``      in     30      pixel (Cr 29:20, Cb 19:10, Y 9:0), or a configuration beat
                                   (index 29:24, value 23:0)
 ``vin_tuser``      in     2       bit 0 start of frame (pixel beats), bit 1 configuration beat
+                                  (a beat with both bits set is a configuration beat)
 ``vin_tlast``      in     1       end of line, or end of configuration packet
 ``vin_tvalid``     in     1       beat valid
 ``vin_tready``     out    1       beat accepted when high with ``vin_tvalid``
@@ -182,7 +183,9 @@ Latency
 -------
 
 On hits, with ``vout_tready`` high, a pixel accepted on the input port in
-cycle ``n`` is valid on the output port in cycle ``n + LATENCY``. The value
+cycle ``n`` is valid on the output port in cycle ``n + LATENCY``. The
+exceptions are a start of frame and the beats that the input buffer takes
+behind it while it waits for the swap. They leave later by that wait. The value
 of ``LATENCY`` is given in the section Measured figures. A miss adds the
 fill's round trip. With a memory that answers after 64 fabric cycles, the
 extra delay of one miss is at most 300 core cycles.

@@ -31,11 +31,12 @@ name                kind        use
 ``shift``           mode        ``scan_en`` = 1, both clocks at 100 MHz
 ==================  ==========  ===========================================================
 
-Each reset pin is sampled by a two-flop synchronizer in its own domain,
-followed by a third flop that stretches every reset to at least two cycles,
-so that the other domain always sees it. Every control flop of the domain
-resets synchronously from this output, so a reset takes effect two or three
-clock edges after the pin falls and ends three or four edges after it
+A reset must be held low on its pin for at least two cycles of the pin's own
+clock. Each reset pin is sampled by a two-flop synchronizer in its own
+domain, followed by a third flop that stretches every reset to at least two
+cycles, so that the other domain always sees it. Every control flop of the
+domain resets synchronously from this output, so a reset takes effect two or
+three clock edges after the pin falls and ends three or four edges after it
 rises. Data storage that is always written before it is read (FIFO words,
 read data registers, pipeline data behind a valid bit) has no reset. No flop
 has an asynchronous reset, because the ASAP7 scan flops have none.
@@ -132,13 +133,15 @@ other effect. Configuration beats may arrive at any time between two
 frames. A beat that arrives in the middle of a frame is written to the
 shadow register as well, and takes effect at the next swap.
 
-The parser holds each start-of-frame pixel (``vin_tready`` low) until two
-conditions are met: the pixel pipeline holds no pixel of the old frame, and
-the history reader is ready to swap (see Matte history).
+A start-of-frame pixel waits at the head of the four-entry input buffer,
+which takes up to three beats behind it before ``vin_tready`` falls, until
+two conditions are met: the pixel pipeline holds no pixel of the old frame,
+and the history reader is ready to swap (see Matte history).
 Every active register then loads from its shadow in the same cycle, and the
-start-of-frame pixel is accepted in the next cycle. The tail of the old
-frame never sees new values, whichever stage reads them. The drain costs
-about the pipeline depth, about 20 cycles, per frame.
+start-of-frame pixel enters F0 in the next cycle. The tail of the old
+frame never sees new values, whichever stage reads them. With no write-back
+outstanding, the drain and the handshake with the fabric domain cost about
+40 cycles per frame.
 
 A configuration beat in the middle of a line does not move ``x``. Frame
 width and height are clamped to 768 and 2048 when the shadow register is
@@ -265,7 +268,8 @@ change.
 After such a swap, and after the first swap that follows a fabric reset,
 the cache preloads the tiles of the first 8 x 4 window,
 ``ty`` 0 to 3 and ``tx`` 0 to 7, in that order (``tx`` fastest), skipping
-tiles outside the texture. Demand fills go ahead of the preload. Without a
+tiles outside the texture and tiles whose set is already valid or being
+filled. Demand fills go ahead of the preload. Without a
 preload a cold frame would spend about 32 x 130 cycles in misses.
 
 Failed fills
@@ -414,11 +418,12 @@ Use of history
 
 History is used for a frame when ``HIST_VALID`` is set at its swap and the
 sticky **history-off** flag is clear. The flag is set by a reset of either
-domain (its reset value is 1), and by any frame whose write-back was not
-completed: a frame cut short by a reset, a start of frame that arrives
-before the frame's last line, or a write that returns an error response.
-The flag is cleared when a frame has written back all its lines with
-``OKAY`` responses. Because the reader swap waits for the old frame's
+domain (its reset value is 1), and by any frame that is not complete (see
+Malformed streams) or whose write-back was not completed: a frame cut short
+by a reset, a start of frame that arrives before the frame's last line, or
+a write that returns an error response.
+The flag is cleared when a complete frame has written back all its lines
+with ``OKAY`` responses. Because the reader swap waits for the old frame's
 write-back, the flag is settled when the next frame's history use is
 decided. The frame after a dropped or damaged write-back
 therefore runs without history, because DRAM then holds a mix of two
@@ -430,7 +435,8 @@ Reader
 The history reader in the fabric domain has its own copy of ``MATTE_BASE``,
 ``FRAME_WIDTH``, ``FRAME_HEIGHT`` and the history-use bit of the frame. It
 fetches whole lines (one burst of ``L`` beats on ID 1) into the incoming
-line FIFO as space allows, ahead of the pixels that use them.
+line FIFO as space allows, ahead of the pixels that use them, and reads
+nothing for a frame that runs without history.
 
 The reader takes the next frame's values at a **reader swap**, which
 happens while the next start of frame waits at the parser with the pipeline
@@ -460,7 +466,9 @@ Writer
 ~~~~~~
 
 The matte of each in-frame line is packed into words and pushed into the
-outgoing line FIFO, together with its line number. The writer in the fabric
+outgoing line FIFO, together with its line number. A line is pushed once
+its last in-frame pixel (``x = FRAME_WIDTH - 1``) has passed, or at an
+earlier ``tlast`` or start of frame. The writer in the fabric
 domain drains each whole line as one burst on ID 0 to its own address,
 computed from the ``MATTE_BASE`` of the frame that produced it, since a
 line may leave after the frame swap. A line that ends early (an early
@@ -499,7 +507,9 @@ only while the output buffer has room for every pixel in the back, so
 
 The latency on hits, from a pixel's acceptance on the input port to its
 first cycle valid on the output port with ``vout_tready`` high, is fixed
-and is stated in the interface specification. A miss adds the fill's round
+and is stated in the interface specification. The exceptions are a start
+of frame and the beats that the input buffer takes behind it while it waits
+for the swap. They leave later by that wait. A miss adds the fill's round
 trip, at most about 200 core cycles with the testbench's memory.
 
 Throughput
@@ -525,16 +535,17 @@ Core reset
 ~~~~~~~~~~
 
 The frame in progress is dropped. Pixels in the pipeline and the output
-buffer are lost, and the output stream resumes at the next start of frame
-after the reset. The shadow and active registers return to zero, so the
-host must send a full configuration packet before the next frame. The
-history-off flag is set. The fabric side completes every AXI transaction
-already issued, discards its data, and issues nothing new until the core
-has left reset. The first pixel or configuration beat offered in the first
-cycle after the reset ends is accepted once ``vin_tready`` rises, which is
-two cycles after the synchronized reset ends. A pulse on the pin of one
-or two cycles may take effect only after the pin has risen again, because
-the synchronizer samples it late. A beat offered in that window, while
+buffer are lost. Pixels accepted after the reset and before the next start
+of frame are out of frame and pass unchanged. The shadow and active
+registers return to zero, so the host must send a full configuration packet
+before the next frame. The history-off flag is set. The fabric side
+completes every AXI transaction already issued, discards its data, and
+issues nothing new until the core has left reset. The first pixel or
+configuration beat offered in the first cycle after the reset ends is
+accepted once ``vin_tready`` rises, which is two cycles after the
+synchronized reset ends. A pulse of two cycles on the pin may take effect
+only after the pin has risen again, because the synchronizer samples it
+late. A beat offered in that window, while
 ``vin_tready`` is still high, is accepted and then lost in the reset, so the
 host waits for ``vin_tready`` to fall before it counts a reset as seen.
 
@@ -549,6 +560,14 @@ texels for the pixels that wait on them (see Failed fills), the first frame
 swap after the reset invalidates every set, the matte history of the
 current frame is treated as absent, and its write-back is dropped. The
 history-off flag is set, so the next frame runs without history too.
+
+The frame hit is the one in the pipeline when the core sees the fabric
+reset, even while the next start of frame waits in the input buffer. A
+frame whose swap completes while the core sees the fabric in reset runs
+without history and writes none back. The core sees the fabric in reset
+from three or four fabric edges and then three core edges after
+``rst_fabric_n`` falls, until four or five fabric edges and then five core
+edges after it rises.
 
 Malformed streams
 -----------------
