@@ -52,8 +52,10 @@ First review
      - A reset of one domain cleared one side of a crossing FIFO, which then
        showed stale entries or more entries than it holds.
      - Every crossing FIFO resets both sides when either domain resets and
-       keeps valid and ready low until both have left reset.
-     - ``core_reset``, ``fabric_reset``
+       keeps valid and ready low until both have left reset. A side clears
+       the pointers that the other samples only once the other is in reset.
+     - ``core_reset``, ``fabric_reset``, and the crossing simulation with
+       synchronizer stages that resolve late
    * - R5
      - serious
      - A fabric reset during the preload left four transparent holes in

@@ -51,13 +51,21 @@ paths.
 
 Each domain sees the other's reset as a synchronized status bit
 (``core_in_reset`` in the fabric domain, ``fabric_in_reset`` in the core
-domain). The status is set while the other domain's synchronized reset is
-asserted and for two cycles after it ends.
+domain), which returns to its origin as an echo. A domain sends its reset
+on until the echo has risen, so the status is set while the other domain's
+synchronized reset is asserted or its echo has not yet risen, and for two
+cycles after that.
 
 Every crossing FIFO resets both of its sides when either domain resets,
 from its own reset or from the synchronized status of the other, and keeps
-its valid and ready low until both sides have left reset. Its two pointers
-therefore never disagree.
+its valid and ready low until both sides have left reset. A side in reset
+clears the pointers that the other side samples only once it knows that
+the other side is in reset too, from the other domain's reset copy or from
+the echo of its own reset. Each bit of a synchronizer may resolve one edge
+later than another, so a pointer cleared any earlier could reach a live
+side ahead of the reset status and show it a false entry. The other side
+then stays in reset until the cleared pointer has reached it, so its two
+pointers never disagree while either side is live.
 
 Per-frame parameters are held in shadow and active registers clocked
 through integrated clock gates. A gate is enabled by a register write, a
