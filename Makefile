@@ -272,3 +272,5 @@ include scripts/handoff.mk
 include eco/clip/clip.mk
 include eco/clip/checks.mk
 include scripts/drc_seeds.mk
+include fix/fix.mk
+include fix/crossing.mk

@@ -31,18 +31,20 @@ signoff_step() {
   [ $status -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$log"
 }
 
-step model-check make --no-print-directory model-check
-step function signoff_step build/ci/function.out make --no-print-directory function
-step bench-faults make --no-print-directory bench-faults
-step clip-bench signoff_step build/ci/clip-bench.out make --no-print-directory clip-bench
-step elaborate-k12 make --no-print-directory elaborate-k12
-step xcheck make --no-print-directory xcheck
-step xcheck-broken make --no-print-directory xcheck-broken
-step place make --no-print-directory place
-step check-power-sources make --no-print-directory check-power-sources
-step early signoff_step build/ci/early.out make --no-print-directory early
-step check-floorplan make --no-print-directory check-floorplan
-step check-floorplan-broken make --no-print-directory check-floorplan-broken
+step model-check make --no-print-directory fix-model-check
+step function signoff_step build/ci/function.out make --no-print-directory fix-function
+step bench-faults make --no-print-directory fix-bench-faults
+step bench-before-fix make --no-print-directory fix-bench-before
+step crossing-sim make --no-print-directory crossing-sim
+step crossing-sim-before make --no-print-directory crossing-sim-before
+step elaborate-k12 make --no-print-directory fix-elaborate-k12
+step xcheck make --no-print-directory fix-xcheck
+step xcheck-broken make --no-print-directory fix-xcheck-broken
+step place make --no-print-directory fix-place
+step check-power-sources make --no-print-directory fix-check-power-sources
+step early signoff_step build/ci/early.out make --no-print-directory fix-early
+step check-floorplan make --no-print-directory fix-check-floorplan
+step check-floorplan-broken make --no-print-directory fix-check-floorplan-broken
 
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Elaborate the whole block with another number of key classes.
-# Usage: scripts/elaborate_k.sh K OUT_DIR
+# Usage: scripts/elaborate_k.sh K OUT_DIR [RTL_DIR]
 set -euo pipefail
 classes=$1
 out=$2
+rtl=${3:-rtl}
 rm -rf "$out"
 mkdir -p "$out/rtl"
-cp rtl/*.sv "$out/rtl/"
+cp "$rtl"/*.sv "$out/rtl/"
 
 # K lives in the package; the bench never overrides it, so a copy is edited
 sed -i "s/parameter int K = [0-9]*;/parameter int K = ${classes};/" "$out/rtl/vie_pkg.sv"
