@@ -177,6 +177,7 @@ files = [
   "build/fix/src/tb/dinuba_vie_tb.sv",
   "build/fix/src/tb/vie_tb_axi_mem.sv",
   "build/fix/src/tb/vie_tb_axi_check.sv",
+  "build/fix/src/tb/vie_tb_ar_order.sv",
 ]
 timescale = "1ns/1ps"
 plusargs = [
