@@ -256,12 +256,10 @@ overflow flag, were treated as follows:
   full-view frame of ``short_lines`` samples a textured grid at every pixel
   of a 256 x 128 view and catches it.
 * The AXI master's turn flag inverted (mutant 105) lets the last winner of
-  the read address channel win again while both requests wait. Every
-  transfer is still made, and the interface specification leaves the order
-  of a fill and a history read free, so only the timing of the ports
-  changes. No run catches it. It is not equivalent, because the cycle of
-  the next request differs, but nothing in the specification bounds that
-  cycle. This is an argument.
+  the read address channel win again while both requests wait. The
+  interface specification requires the master to alternate (Requests that
+  meet), so this is a fault that no run of release 1.0's bench catches.
+  Release 1.2's ordering check catches it (see Release 1.2).
 * The writer's last-beat register with its load condition inverted
   (mutant 106) loads ``aw_len`` in every waiting cycle except the one that
   starts a burst. ``aw_len`` follows the line length, which changes only at
@@ -418,11 +416,12 @@ lines                    98.97%            90%
 branches                 98.30%            90%
 =======================  ================  ==================
 
-The survivors are the six of release 1.0 under new numbers, and the
-arguments above hold for them unchanged: the read enable of the second
+The survivors are the six of release 1.0 under new numbers. The arguments
+above hold unchanged for five of them: the read enable of the second
 incoming line buffer (4), bit 0 of the temporal blend's sum (7), the column
-counter's reset value (9), the overflow flag of the outgoing line FIFO (20),
-the AXI master's turn flag (106) and the writer's last-beat register (107).
+counter's reset value (9), the overflow flag of the outgoing line FIFO (20)
+and the writer's last-beat register (107). The sixth is the AXI master's
+turn flag (106), which that bench does not check.
 No mutant of the default draw falls in the new clip logic, nor did one with
 seeds 2 and 3, so the strength of ``clip`` against such mutants rests on its
 stimulus. Before the first start of frame and in frames 0 and 1, every code
@@ -434,10 +433,172 @@ it, and seed 3 then caught it (19 of 20 in control logic). The upper clamp
 of the conversion stays unreached, because no 8-bit texel converts above
 960.
 
-CI runs ``make clip-bench``, which builds the copy, runs the copy's model
-examples and then the lock, design and bench checks, in 56 s. The failing twin on release 1.0 and the function run with
-mutants take 55 s and 4.7 minutes and run outside CI. Gate-level runs of
-the copy belong to the ECO's full sign-off and were not run here.
+``make clip-bench`` builds the copy, runs the copy's model examples and
+then the lock, design and bench checks, in 56 s. The failing twin on
+release 1.0 and the function run with mutants take 55 s and 4.7 minutes.
+Release 1.2's copy holds these patches, and CI runs its checks instead
+(Release 1.2).
+
+Release 1.2: history flag, fabric reset and crossing FIFOs
+----------------------------------------------------------
+
+Release 1.2 mends four faults of release 1.1. A frame of height zero, or a
+start of frame inside the last line, counted as complete, so the next frame
+used history that was never written. The pixel issued in the cycle in which
+the core first saw a fabric reset was blended with a history of zero. And a
+reset of one domain cleared the pointers of its side of a crossing FIFO
+before the other side was held in reset, so that side could see a false
+entry for one cycle when the two bits' first stages resolved at different
+edges. The patches in ``fix/`` apply after the clip patches, and ``make
+fix-src`` builds the copy in ``build/fix/src`` as ``make clip-src`` does.
+``fix/10_rtl.patch`` holds the RTL, and the others the model, bench and
+cases.
+
+The copy's bench adds these frames, appended to existing runs so that
+every earlier expected beat stays as it was:
+
+=================  ===================================================================
+run                added frames
+=================  ===================================================================
+``core_reset``     after a last core reset, a frame of zero size (three lines of ten
+                   pixels) and two 20 x 3 frames with ``HIST_VALID`` over a pattern in
+                   DRAM at ``MATTE_BASE``. The first must run without history
+``history``        24 x 3 frames cut inside line 2, after 12 pixels and after all 24
+                   pixels without ``tlast``, each followed by a frame that must run
+                   without history
+``malformed``      a complete frame, then a frame of height zero and later one of
+                   width zero, each followed by a ``HIST_VALID`` frame that must run
+                   without history. Then 48 x 10 frames with history, hit by fabric
+                   resets of 3, 4, 5 and 2 cycles in mid-line
+``fabric_reset``   48 x 10 frames with history, hit by fabric resets of 5 and 2 cycles
+                   in mid-line
+``edges``          six frames eight lines high with history. The first changes the
+                   texture, and in each of the others the second pixel misses on
+                   three tiles while the history lines return
+=================  ===================================================================
+
+The model gained one rule: a frame of width zero never completes, as the
+specification's Malformed streams says, and its examples check it. The
+bench changes in four ways:
+
+* A fabric reset that the case marks (bit 1 of reset word 0) is compared
+  through. Format 4 of the case files adds ``alternate.hex``, the expected
+  word without history of each pixel within 64 beats of such a reset. Such
+  a pixel must match either word, and once a frame has matched its
+  alternate, a later beat of that frame that uses history is an error.
+* The AXI memory and the handshake rules of the AXI checker are reset as
+  the integration notes require of the interconnect port, from the fall of
+  ``rst_fabric_n`` until four ``clk_fabric`` edges after it rises. The rule
+  that no valid or ready is high in a fabric reset follows the pin, from
+  the fifth edge after its fall.
+* At most two mismatches a frame are printed. Further ones fail the run
+  without counting towards the stop at the tenth error, so that every
+  faulty frame of a run is seen.
+* After a fill, a history read that waits gets the read address channel
+  next, because the master alternates between the two when both wait (see
+  Requests that meet in the interface specification). The port shows a
+  waiting history read only once it is granted, so the ordering check in
+  ``tb/vie_tb_ar_order.sv`` judges a fill that follows a fill when the next
+  history read arrives. Line ``y`` of a frame has waited in every cycle after
+  line ``y - 1`` was taken in which at most three history bursts were
+  outstanding, if it comes at the next address with the same length while an
+  earlier history burst is still outstanding, ``y`` is at most 7 and a line
+  is at most 32 words. A burst counts as ended once ``m_axi_rready`` has been
+  high in a cycle after its last beat.
+
+Release 1.1 against the new frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fix-bench-before`` runs the copy's bench and cases on release 1.1's
+RTL (the copy without ``fix/10_rtl.patch``). It passes only when the bench
+check fails on exactly ``core_reset``, ``fabric_reset``, ``history`` and
+``malformed``. Its run on ab52219 gave:
+
+=================  ===================================================================
+run                first error on release 1.1
+=================  ===================================================================
+``core_reset``     beat 22,130 (core cycle 24,382), the first pixel of the frame after
+                   the zero-size frame, blended with the DRAM pattern
+``history``        beat 8,772 (core cycle 13,707), the frame after the cut frame
+``malformed``      beat 7,331 (core cycle 10,547), the frame after the frame of
+                   height zero
+``fabric_reset``   beat 22,161 (core cycle 44,443): ``23ab5d83`` where ``2bda35e1``
+                   with history or ``2c3a29e6`` without is allowed, the blend with a
+                   history of zero
+the other eight    pass
+=================  ===================================================================
+
+Crossing simulation
+~~~~~~~~~~~~~~~~~~~
+
+An RTL simulation in which every bit of a synchronizer takes its change at
+the same edge cannot show the crossing fault. ``make crossing-sim`` builds
+the copy's bench with ``tb/crossing/vie_sync_late.sv`` in place of
+``vie_sync``. There each bit takes a change at the edge that the RTL takes
+it, or one edge later, drawn at random for every bit and change from
+``+sync_seed``, and a change never overtakes an earlier one. It runs
+``core_reset``, ``fabric_reset``, ``crossing_core`` (eight core resets alone
+in mid-frame, with preloads of 21 tiles so that the fill pointer stops off a
+multiple of the FIFO depth) and ``crossing_fabric`` (eight fabric resets
+alone, each while the first pixel of a frame waits for its history line,
+with a memory latency of 300 cycles), with seeds 1 to 8. A checker on the
+ports (``tb/crossing/vie_tb_crossing_check.sv``) adds three rules to the
+bench's own:
+
+* a history write goes only to a line that the input has closed since that
+  address was last written, with the line's ``m_axi_awlen``;
+* a fill reads only a tile of the last two frames' textures, and in a core
+  reset never a tile already in the cache;
+* near each fabric reset every output pixel is one of the outcomes that the
+  case allows (``window.hex``), and history may be used only where that
+  line's read had completed on the port before the reset.
+
+``make crossing-sim-before`` runs it on the copy without the RTL fix and
+passes only when it fails on a stale history write, a stale fill read and a
+stale pixel, and on nothing but those and mismatched beats. On ab52219 it
+failed all 32 runs, since that copy also fails the new frames of
+``core_reset`` and ``fabric_reset``. Among the failures were a stale write in 5 of 8 seeds of ``core_reset``
+and 7 of 8 of ``crossing_core``, a stale fill read in 8 of 8 of
+``crossing_core``, and a pixel blended with a history of zero in 8 of 8 of
+``crossing_fabric``. With the fix all 32 runs passed on the same commit.
+Each target takes about a minute, most of it building the copy.
+
+Only three of the crossings show the fault at the ports: the fill request
+FIFO, and the descriptor FIFOs of both line FIFOs. The fault also opens in
+the fill data FIFO and in both word pointers, where its effect is harmless
+(a stale beat lands in a fill that is then cut, and a wrong space level is
+seen only while the frame is dropped), so no check judges it there. The
+resets of ``crossing_fabric`` must fall while the first pixel waits for its
+history line, about 460 to 840 cycles into the frame, and are set at 540 to
+750.
+
+Function run of the copy
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fix-function`` gave SIGNOFF PARTIAL on ab52219
+(``build/signoff_runs/fix_function``):
+
+=======================  ================  ==================
+figure                   release 1.2 copy  bar
+=======================  ================  ==================
+mutants, all modules     26 of 30          26
+mutants, control logic   18 of 20          14
+lines                    99.1%             90%
+branches                 98.3%             90%
+=======================  ================  ==================
+
+The AXI master's turn flag inverted (106) is caught by ``edges``, whose last
+frames trip the ordering check. Four survivors of all modules are release
+1.0's under new numbers, and the arguments above hold for them: the read
+enable of the second incoming line buffer (4), bit 0 of the temporal blend's
+sum (8), the column counter's reset value (9) and the overflow flag of the
+outgoing line FIFO (20). In control logic the writer's last-beat register
+(107) survives as before. The other survivor (105) sets the parser's
+start-of-frame flag on every pixel taken, not only on a start of frame. The
+flag matters only between a core reset and the first start of frame after
+it, and the active registers are zero in that time, so a pixel is out of
+frame and no line can complete whatever the flag holds. The mutant is
+therefore not seen at any output. This is an argument, not a proof.
 
 Known weaknesses
 ----------------
@@ -448,6 +609,10 @@ Known weaknesses
   covers the whole view still runs only in bank cycles that the pipeline
   leaves free, so a frame much shorter than 256 x 128 can end before the
   preload does and pays demand fills instead.
-* The arbitration of the read address channel is not checked (mutant 105
-  above), since the interface leaves the order free and gives no bound on
-  the wait.
+* The ordering check judges only a fill that follows a fill while a
+  history read waits. A history read that follows a history read while a
+  fill waits is not seen at the ports, because no port shows when a fill
+  begins to wait.
+* The crossing simulation shows the crossing fault in three of the six
+  crossings that carry it (Crossing simulation above), and whether a run
+  catches it depends on the seed.
