@@ -575,7 +575,9 @@ frame whose swap completes while the core sees the fabric in reset runs
 without history and writes none back. The core sees the fabric in reset
 from three or four fabric edges and then three core edges after
 ``rst_fabric_n`` falls, until four or five fabric edges and then five core
-edges after it rises.
+edges after it rises. A pulse that ends before the echo of the fabric's
+reset has come back (see Clocks, resets and modes) is seen for longer, until
+the same number of edges after the echo's return.
 
 Malformed streams
 -----------------
