@@ -30,9 +30,10 @@ while {1} {
 }
 $driver rename "broken.meta_q"
 
-# A buffer whose VDD pin is on no net
+# A buffer whose VDD pin is on no net. Buffers of the scan enable tree are
+# dont_touch, and ODB refuses to disconnect their pins.
 foreach inst [$block getInsts] {
-  if {[string match BUF* [[$inst getMaster] getName]]} {
+  if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     [$inst findITerm VDD] disconnect
     break
   }
