@@ -28,6 +28,8 @@ clean build         b574147   global      -1.1       -5.8        +9.4  0        
 clean build         b574147   ECO         +16.9      0           +6.0  0         0      11,205     signoff_closure.rst
 clean build         d1f720b   ECO         +16.9      0           +6.0  0         0      11,205     signoff_closure.rst
 clean build         ae4de78   ECO         +15.5      0           +6.1  0         0      11,205     release_1.0.rst
+release 1.2 first   01b7c26   global      -2.6       -8.6        0.0   0         n/a    n/a        release_1.2.rst
+release 1.2 first   01b7c26   ECO         +19.4      0           +0.1  0         0      11,208     release_1.2.rst
 ==================  ========  ==========  =========  ==========  ====  ========  =====  =========  ==========================
 
 Area is the standard-cell area without taps and macros. A star marks a run
@@ -43,4 +45,6 @@ The static drop of the placed grid of a809642 is estimated in
 ir_estimate_place.rst (1.63% on VDD, 1.36% on VSS, bumps every 50 um).
 
 Release 1.0 and what ran for it are in release_1.0.rst, and the clip ECO
-of release 1.1 in eco_clip.rst.
+of release 1.1 in eco_clip.rst. The rows of release 1.2 are of the
+copy's RTL (clip and fix patches) through the same flow, in a run whose
+flow inputs are those of 01b7c26 (release_1.2.rst).
