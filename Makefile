@@ -1,6 +1,8 @@
 # dinuba_vie build
 
 FLOW_HOME ?= /opt/orfs/flow
+# The hand-off and check scripts read it from the environment
+export FLOW_HOME
 BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
