@@ -92,10 +92,34 @@ limits of 60 ps. We did not trace why.
 The release run
 ---------------
 
-``make signoff RECORD=1`` of 01b7c26 in an empty clone with an empty HOME
-and the locked files beside it started at 05:45 UTC, at 8 threads. Its
-detailed route gave the same marker counts as the first run's at each
-iteration seen (19,186 and 1,884). Its result is not in this record yet.
+The release run is two invocations of ``make signoff RECORD=1`` in one
+empty clone with an empty HOME and the locked files beside it, at 8
+threads. It is not one unbroken run:
+
+* ``make signoff RECORD=1`` at 01b7c26, 05:45 to 07:56 UTC. The flow
+  passed (2 h 4 min). The hand-off step failed, because
+  ``scripts/handoff/extract.tcl`` reads ``FLOW_HOME`` from the environment,
+  which the empty environment lacked. The run was stopped in its sign-off
+  step, which could not pass without the views.
+* The same clone checked out at 21f0388, which exports ``FLOW_HOME`` in the
+  Makefile and holds the floorplan check's failing copy of c96f8f5, and
+  ``make signoff RECORD=1`` again, 07:57 to 08:38 UTC: 16 of 16 steps
+  passed. These are the flow (up to date), the views, SIGNOFF PASS (29
+  passed), scan shift (8 chains, 1,714 shift cycles), the four-state,
+  floorplan and targets checks (targets 11 passed), the views' checks (LEF,
+  Liberty at each corner, SDC), the crossing simulation and the bench on
+  release 1.1's RTL, with every failing copy failing as it must.
+
+At 21f0388 every stage of the flow was up to date by its inputs' content,
+so the second invocation judged the database that the first had built. Its
+DEF, netlist and SPEF (but for their dates) equal those of the first run,
+and the views it built equal the committed ones byte for byte. Its verdict
+line::
+
+    SIGNOFF PASS dinuba_vie_fix: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with the figures of the first run (``runs/signoff.csv``, 18 figures
+written by ``--record``).
 
 CI (``.ci/run``) on a fresh clone of c96f8f5 with an empty HOME passed 14
 of 14 steps in 29.9 minutes, while the release run routed beside it on the
@@ -106,13 +130,14 @@ What did not run
 
 * The flow's own ``make lvs``, which fails as installed. LVS is sign-off's
   trace of the GDS.
-* Most DRC draws beyond the default one on release 1.2's GDS. The default
-  draw and ``signoff run signoff/dinuba_vie_fix.toml --only drc --seed 1``
-  judged 99 of the 285 windows, each with 0 judged markers
-  (``scripts/drc_windows.py`` on the two runs), and the other 186 were not
-  judged. A draw takes about 12 minutes here.
-* ``signoff run --release``, which needs the row that the release run
-  records.
+* DRC draws over every window. The default draw and ``signoff run
+  signoff/dinuba_vie_fix.toml --only drc --seed N`` for seeds 1 to 10,
+  on the first run's GDS, whose DEF equals the release run's, judged 227 of
+  the 285 windows, each draw with 0 judged markers
+  (``runs/drc_windows_fix.txt``, from ``scripts/drc_windows.py``). The
+  other 58 were not judged. A draw takes about 12 minutes here.
+* ``signoff run --release`` on the release run's database with the
+  recorded row, for lack of time in the session.
 * Gate-level runs of the crossing simulation: it runs on RTL alone.
 
 The SRAM views exist at the typical corner only, so every figure that rests
