@@ -123,7 +123,8 @@ written by ``--record``).
 
 CI (``.ci/run``) on a fresh clone of c96f8f5 with an empty HOME passed 14
 of 14 steps in 29.9 minutes, while the release run routed beside it on the
-same machine.
+same machine. On a fresh clone of 05293df, with no other run on the
+machine, it passed 14 of 14 in 29.4 minutes, over its aim of 20 minutes.
 
 What did not run
 ----------------
