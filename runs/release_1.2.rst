@@ -141,5 +141,15 @@ What did not run
   recorded row, for lack of time in the session.
 * Gate-level runs of the crossing simulation: it runs on RTL alone.
 
+Open items
+----------
+
+``signoff/pending`` holds one row, ``ci_time``: CI passed 14 of 14 steps in
+29.4 minutes on a fresh clone of 05293df, over its aim of 20 minutes. The
+sign-off command left nothing open. The limits under What did not run, the
+hold slack of +0.1 ps, and the weaknesses that the verification plan lists
+(the one-sided ordering check, the crossings that the crossing simulation
+sees, the argument for survivor 105) stay open.
+
 The SRAM views exist at the typical corner only, so every figure that rests
 on them is an estimate.
