@@ -272,7 +272,7 @@ clean:
 include scripts/unit_size.mk
 include scripts/handoff.mk
 include scripts/drc_seeds.mk
-# Release 1.2. The clip ECO's stage and checks of release 1.1
+# Release 1.3. The clip ECO's stage and checks of release 1.1
 # (eco/clip/clip.mk and checks.mk) are outside the build since release 1.2's
 # new run, and run at 9c757be. Its patches are applied by fix/fix.mk.
 include fix/fix.mk

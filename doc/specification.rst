@@ -572,7 +572,10 @@ history-off flag is set, so the next frame runs without history too.
 The frame hit is the one in the pipeline when the core sees the fabric
 reset, even while the next start of frame waits in the input buffer. A
 frame whose swap completes while the core sees the fabric in reset runs
-without history and writes none back. The core sees the fabric in reset
+without history and writes none back. It therefore counts as a frame whose
+write-back was not completed, even when the core stops seeing the reset
+before the frame starts, so the frame after it runs without history too.
+The core sees the fabric in reset
 from three or four fabric edges and then three core edges after
 ``rst_fabric_n`` falls, until four or five fabric edges and then five core
 edges after it rises. A pulse that ends before the echo of the fabric's

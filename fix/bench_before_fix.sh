@@ -1,22 +1,28 @@
 #!/usr/bin/env bash
-# Release 1.2's bench and cases on release 1.1's RTL, which must fail
+# The copy's bench and cases on RTL without a fix, which must fail
 #
-# Usage: fix/bench_before_fix.sh COPY WORK_DIR
-# COPY is a copy that make fix-src builds without fix/10_rtl.patch. Its RTL
-# is release 1.1's and its bench and cases are release 1.2's. The bench must
-# fail on exactly the runs that carry the frames of the history flag and
-# fabric reset fixes, and pass every other run.
+# Usage: fix/bench_before_fix.sh COPY WORK_DIR FILE PATTERN RUN...
+# COPY is a copy that make fix-src builds without one or more of the RTL
+# patches, so that its bench and cases are the copy's own. FILE, a path in
+# COPY, must not hold PATTERN, which only the left-out patch writes. The
+# bench must fail on exactly the runs RUN..., which carry the frames of the
+# left-out fix, and pass every other run.
 
 set -euo pipefail
 
-copy=${1:?copy without the RTL fix}
+copy=${1:?copy without an RTL fix}
 work=${2:?work folder}
-expected="core_reset fabric_reset history malformed"
+file=${3:?file that shows the fix}
+pattern=${4:?pattern that only the fix writes}
+shift 4
+test $# -gt 0 || { echo "FAIL: no runs that must fail"; exit 1; }
+expected=$(printf '%s\n' "$@" | LC_ALL=C sort | tr '\n' ' ' | sed 's/ $//')
 rm -rf "$work/run"
 mkdir -p "$work"
 
-if grep -q "last_line_end" "$copy/rtl/vie_parser.sv"; then
-  echo "FAIL: $copy holds the RTL fix"
+test -f "$copy/$file" || { echo "FAIL: no $copy/$file"; exit 1; }
+if grep -q -- "$pattern" "$copy/$file"; then
+  echo "FAIL: $copy/$file holds the RTL fix ($pattern)"
   exit 1
 fi
 sed -e "s#build/fix/src/#$copy/#g" signoff/dinuba_vie_fix.toml > "$work/dinuba_vie_fix.toml"
@@ -47,9 +53,9 @@ if [ "$failed" != "$expected" ]; then
   echo "FAIL: expected the runs $expected to fail"
   exit 1
 fi
-for run in $expected; do
+for run in "$@"; do
   log=$(ls "$work"/run/bench/*"test=$run"*.log 2>/dev/null | head -1)
   test -n "$log" || { echo "FAIL: no log of run $run"; exit 1; }
   grep -m 2 "^ERROR" "$log" | sed "s/^/  $run: /"
 done
-echo "The bench failed on release 1.1's RTL on the runs $expected, as it must"
+echo "The bench failed without the fix on the runs $expected, as it must"

@@ -9,7 +9,7 @@ CROSSING_BEFORE_SRC ?= $(CROSSING)/src_before
 crossing-sim: fix-src
 	fix/crossing_sim.sh $(FIX_SRC) $(CROSSING)/after
 
-# The same on a copy without the RTL fix. It must fail on a stale fill read
+# The same on a copy without the RTL fixes. It must fail on a stale fill read
 # and a stale history write after core resets and on a pixel blended with
 # history that had not arrived after fabric resets, and on nothing else. A
 # mismatch of an output beat is accepted in any run, because the copy also
@@ -21,7 +21,7 @@ CROSSING_BEAT = ERROR core cycle [0-9]+: beat [0-9]+ (expected|used history)
 
 crossing-sim-before:
 	$(MAKE) --no-print-directory fix-src FIX_SRC=$(CROSSING_BEFORE_SRC) \
-		FIX_PATCHES="$(filter-out fix/10_rtl.patch,$(FIX_PATCHES))"
+		FIX_PATCHES="$(filter-out $(FIX_RTL_PATCHES),$(FIX_PATCHES))"
 	status=0; fix/crossing_sim.sh $(CROSSING_BEFORE_SRC) $(CROSSING)/before || status=$$?; test $$status -eq 1
 	grep -q -E "$(CROSSING_STALE_WRITE)" $(CROSSING)/before/summary.txt
 	grep -q -E "$(CROSSING_STALE_FILL)" $(CROSSING)/before/summary.txt

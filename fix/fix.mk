@@ -1,5 +1,6 @@
-# Release 1.2: the history flag, fabric reset and crossing FIFO fixes, on top
-# of the clip of release 1.1, laid out by a new run of the flow. The frozen
+# Release 1.3: the history flag, fabric reset and crossing FIFO fixes of
+# release 1.2 and the mend of a swap at the end of a fabric reset, on top of
+# the clip of release 1.1, laid out by a new run of the flow. The frozen
 # design of release 1.0 and the clip patches stay as they are; the fixes are
 # patches in fix/, applied after eco/clip/ to a copy.
 
@@ -124,8 +125,8 @@ fix-picture: fix-flow
 		-rd lefs="$(PICTURE_LEFS)" -rd out=$(abspath $(FIX))/6_final.png 2>&1 | grep -v "No mapping for layer" || true
 	@test -s $(FIX)/6_final.png
 
-# Hand-off views of release 1.2 and their checks
-FIX_HANDOFF = HANDOFF_OUT=$(abspath $(FIX))/handoff HANDOFF_VIEWS=views/release_1.2
+# Hand-off views of release 1.3 and their checks
+FIX_HANDOFF = HANDOFF_OUT=$(abspath $(FIX))/handoff HANDOFF_VIEWS=views/release_1.3
 
 .PHONY: fix-handoff fix-handoff-views fix-check-handoff fix-check-handoff-broken
 
@@ -143,12 +144,24 @@ fix-check-handoff-broken:
 	$(FIX_MAKE) check-liberty-broken $(FIX_HANDOFF)
 	$(FIX_MAKE) check-sdc-broken $(FIX_HANDOFF)
 
-# Release 1.2's bench on release 1.1's RTL: the copy without the RTL fix. It
-# must fail on the runs that carry the history flag and fabric reset frames.
+# The copy's bench on release 1.1's RTL: the copy without the RTL fixes. It
+# must fail on the runs that carry the history flag, fabric reset and swap
+# frames.
+FIX_RTL_PATCHES = fix/10_rtl.patch fix/20_swap_clean.patch
 FIX_BEFORE = $(FIX)/before
 
-.PHONY: fix-bench-before
+# The same on release 1.2's RTL: the copy without fix/20_swap_clean.patch. It
+# must fail on the swap run alone, whose frames after held fabric resets
+# carry the mend.
+FIX_BEFORE_SWAP = $(FIX)/before_swap
+
+.PHONY: fix-bench-before fix-bench-before-swap
 
 fix-bench-before:
-	$(MAKE) --no-print-directory fix-src FIX_SRC=$(FIX_BEFORE)/src FIX_PATCHES="$(filter-out fix/10_rtl.patch,$(FIX_PATCHES))"
-	fix/bench_before_fix.sh $(FIX_BEFORE)/src $(FIX_BEFORE)
+	$(MAKE) --no-print-directory fix-src FIX_SRC=$(FIX_BEFORE)/src FIX_PATCHES="$(filter-out $(FIX_RTL_PATCHES),$(FIX_PATCHES))"
+	fix/bench_before_fix.sh $(FIX_BEFORE)/src $(FIX_BEFORE) rtl/vie_parser.sv last_line_end \
+		core_reset fabric_reset history malformed swap
+
+fix-bench-before-swap:
+	$(MAKE) --no-print-directory fix-src FIX_SRC=$(FIX_BEFORE_SWAP)/src FIX_PATCHES="$(filter-out fix/20_swap_clean.patch,$(FIX_PATCHES))"
+	fix/bench_before_fix.sh $(FIX_BEFORE_SWAP)/src $(FIX_BEFORE_SWAP) rtl/vie_hist_control.sv ack_taken_q swap

@@ -35,6 +35,7 @@ step model-check make --no-print-directory fix-model-check
 step function signoff_step build/ci/function.out make --no-print-directory fix-function
 step bench-faults make --no-print-directory fix-bench-faults
 step bench-before-fix make --no-print-directory fix-bench-before
+step bench-before-swap make --no-print-directory fix-bench-before-swap
 step crossing-sim make --no-print-directory crossing-sim
 step crossing-sim-before make --no-print-directory crossing-sim-before
 step elaborate-k12 make --no-print-directory fix-elaborate-k12

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full sign-off of release 1.2: the patched copy through the flow, the
+# Full sign-off of release 1.3: the patched copy through the flow, the
 # hand-off views, the sign-off command, the project's own checks with their
 # failing copies, and the views' checks. Each step runs even after an
 # earlier one failed, so that one run shows every miss.
@@ -54,6 +54,7 @@ step check-handoff-broken make --no-print-directory fix-check-handoff-broken
 step crossing-sim make --no-print-directory crossing-sim
 step crossing-sim-before make --no-print-directory crossing-sim-before
 step bench-before-fix make --no-print-directory fix-bench-before
+step bench-before-swap make --no-print-directory fix-bench-before-swap
 
 grep -h "^SIGNOFF" "$out/fix_full.out" 2>/dev/null
 if [ $failed -gt 0 ]; then

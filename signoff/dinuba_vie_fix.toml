@@ -1,4 +1,5 @@
-# Release 1.2: the history flag, fabric reset and crossing FIFO fixes on top of
+# Release 1.3: the history flag, fabric reset and crossing FIFO fixes of
+# release 1.2 and the mend of a swap at the end of a fabric reset, on top of
 # the clip of release 1.1, laid out by a new run of the flow
 include = ["signoff/dinuba_vie.limits.toml", "signoff/power_sources.toml"]
 design = "build/fix/src/design.json"
@@ -185,16 +186,16 @@ plusargs = [
   "+test=texchange +cases=build/fix/src/tests/cases",
 ]
 
-# Hand-off views of release 1.2, kept in views/release_1.2 and built by
+# Hand-off views of release 1.3, kept in views/release_1.3 and built by
 # make fix-handoff from the final database
 [[rebuilt]]
-committed = "views/release_1.2/dinuba_vie.lef"
+committed = "views/release_1.3/dinuba_vie.lef"
 built = "build/fix/handoff/dinuba_vie.lef"
 
 [[rebuilt]]
-committed = "views/release_1.2/dinuba_vie_*.lib"
+committed = "views/release_1.3/dinuba_vie_*.lib"
 built = "build/fix/handoff/dinuba_vie_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1.2/dinuba_vie_*.sdc"
+committed = "views/release_1.3/dinuba_vie_*.sdc"
 built = "build/fix/handoff/dinuba_vie_*.sdc"
