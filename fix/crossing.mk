@@ -20,7 +20,7 @@ CROSSING_STALE_PIXEL = ERROR crossing: .* pixel [0-9]+ (near fabric reset|blende
 CROSSING_BEAT = ERROR core cycle [0-9]+: beat [0-9]+ (expected|used history)
 
 crossing-sim-before:
-	$(MAKE) --no-print-directory fix-src FIX_SRC=$(CROSSING_BEFORE_SRC) \
+	$(MAKE) --no-print-directory fix-src FIX_SRC_BUILT=0 FIX_SRC=$(CROSSING_BEFORE_SRC) \
 		FIX_PATCHES="$(filter-out $(FIX_RTL_PATCHES),$(FIX_PATCHES))"
 	status=0; fix/crossing_sim.sh $(CROSSING_BEFORE_SRC) $(CROSSING)/before || status=$$?; test $$status -eq 1
 	grep -q -E "$(CROSSING_STALE_WRITE)" $(CROSSING)/before/summary.txt

@@ -12,7 +12,13 @@ FIX_PATCHES ?= $(sort $(wildcard eco/clip/*.patch)) $(sort $(wildcard fix/*.patc
 
 # The copy: rtl/, tb/, model/ and tests/ with every patch applied in order,
 # the cases generated from the patched model, and a design description whose
-# paths lead into the copy
+# paths lead into the copy. With FIX_SRC_BUILT=1 (CI, once the copy is
+# built, while other steps read it) the copy is only checked to be there.
+ifeq ($(FIX_SRC_BUILT),1)
+fix-src:
+	test -f $(FIX_SRC)/design.json
+	test -f $(FIX_SRC)/tests/cases/swap/ctrl.hex
+else
 fix-src:
 	rm -rf $(FIX_SRC)
 	mkdir -p $(FIX_SRC)
@@ -27,6 +33,7 @@ fix-src:
 		b["plusargs"] = [p + " +cases=" + pre + "tests/cases" for p in b["plusargs"]]; \
 		json.dump(d, open(sys.argv[1], "w"), indent=2)' \
 		$(FIX_SRC)/design.json $(FIX_SRC)
+endif
 
 # The copy's RTL through the flow of release 1.0, in a folder of its own:
 # the same scripts and settings, a new run from synthesis to the timing ECO
@@ -158,10 +165,10 @@ FIX_BEFORE_SWAP = $(FIX)/before_swap
 .PHONY: fix-bench-before fix-bench-before-swap
 
 fix-bench-before:
-	$(MAKE) --no-print-directory fix-src FIX_SRC=$(FIX_BEFORE)/src FIX_PATCHES="$(filter-out $(FIX_RTL_PATCHES),$(FIX_PATCHES))"
+	$(MAKE) --no-print-directory fix-src FIX_SRC_BUILT=0 FIX_SRC=$(FIX_BEFORE)/src FIX_PATCHES="$(filter-out $(FIX_RTL_PATCHES),$(FIX_PATCHES))"
 	fix/bench_before_fix.sh $(FIX_BEFORE)/src $(FIX_BEFORE) rtl/vie_parser.sv last_line_end \
 		core_reset fabric_reset history malformed swap
 
 fix-bench-before-swap:
-	$(MAKE) --no-print-directory fix-src FIX_SRC=$(FIX_BEFORE_SWAP)/src FIX_PATCHES="$(filter-out fix/20_swap_clean.patch,$(FIX_PATCHES))"
+	$(MAKE) --no-print-directory fix-src FIX_SRC_BUILT=0 FIX_SRC=$(FIX_BEFORE_SWAP)/src FIX_PATCHES="$(filter-out fix/20_swap_clean.patch,$(FIX_PATCHES))"
 	fix/bench_before_fix.sh $(FIX_BEFORE_SWAP)/src $(FIX_BEFORE_SWAP) rtl/vie_hist_control.sv ack_taken_q swap
