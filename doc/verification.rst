@@ -600,6 +600,90 @@ it, and the active registers are zero in that time, so a pixel is out of
 frame and no line can complete whatever the flag holds. The mutant is
 therefore not seen at any output. This is an argument, not a proof.
 
+Release 1.3: swaps at the end of a fabric reset
+-----------------------------------------------
+
+A swap that waits while the core sees the fabric in reset is acknowledged
+at once, without the fabric side's take, so the fabric side never starts
+that frame and writes none of its lines. In release 1.2 the core decided
+whether the frame counted as written back one cycle later, at the swap
+itself, from the reset status of that cycle. When the core stopped seeing
+the reset in that cycle, the frame counted as clean and complete, and the
+frame after it used history, reading a matte from before the reset.
+``fix/20_swap_clean.patch`` records how the swap was acknowledged, and a
+frame acknowledged without the take never counts as clean. This covers
+the core's own wait for the echo after a core reset as well, which takes
+the same path. The patch applies after ``fix/10_rtl.patch``.
+
+``fix/60_swap_reset.patch`` changes the bench and the cases in three ways,
+as case format 5 (tests/cases/README.rst, Held fabric resets and history
+rules):
+
+* A fabric reset can hold the stream: the pin falls once the outputs and
+  the memory port are quiet, at a set offset of the clock pattern, and the
+  next beat is offered a set number of core cycles after the core has seen
+  the pin rise.
+* A history rule makes a frame use history if, and only if, the frame
+  before it wrote all its lines at a given base since the last held reset,
+  counted as line bursts on ``m_axi_aw*``. The frame's words without
+  history are its alternates, and the bench fails a run whose rule frames
+  did not run both ways.
+* ``ctrl.hex`` has 4,096 words: up to 256 resets, then the frame table, and
+  up to 200 rules in its last 800 words.
+
+The ``swap`` run gains, after its 14 frames, a 24 x 4 frame that writes
+back, and then 192 rounds, one for each of four offsets of the clock pattern
+and each delay from 0 to 47 core cycles: a held fabric reset of three
+fabric cycles, a frame that writes at one base, and a frame under a history
+rule at a base of its own, which holds a pattern from ``mem.hex``. The
+bench runs of sign-off are limited to twelve, so the sweep joins an
+existing run rather than adding one, and the swap run's first 7,168
+expected beats stay as they were.
+
+``make fix-bench-before-swap`` runs the bench and cases on release 1.2's
+RTL (the copy without ``fix/20_swap_clean.patch``) and passes only when
+the bench fails on exactly ``swap``. ``make fix-bench-before`` now also
+leaves out that patch, and passes only when ``core_reset``,
+``fabric_reset``, ``history``, ``malformed`` and ``swap`` fail on release
+1.1's RTL. Their runs on 21ff476 gave:
+
+=================  ===================================================================
+copy               result
+=================  ===================================================================
+release 1.2's RTL  ``swap`` fails from beat 8,320 (core cycle 17,505), the first pixel
+                   of the frame after a swap acknowledged at the reset's end: with
+                   history, where the frame before it wrote none of its four lines.
+                   The other eleven runs pass
+release 1.1's RTL  ``core_reset``, ``fabric_reset``, ``history`` and ``malformed`` fail
+                   at the beats of the table above, and ``swap`` from beat 7,936 (core
+                   cycle 15,882), the same fault. The other seven runs pass
+=================  ===================================================================
+
+On the copy, the 192 rule frames of ``swap`` ran 165 times with history and
+27 times without (the function run below): the first frame of a round wrote
+none of its lines for the delays 0 to 6 where the pin fell at fabric phases
+0, 1 and 2, and 0 to 5 at phase 3, and all four of them otherwise.
+
+Function run of release 1.3's copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fix-function`` gave SIGNOFF PARTIAL on the tree of 21ff476
+(``build/signoff_runs/fix_function``):
+
+=======================  ================  ==================
+figure                   release 1.3 copy  bar
+=======================  ================  ==================
+mutants, all modules     26 of 30          26
+mutants, control logic   18 of 20          14
+lines                    99.4%             90%
+branches                 98.5%             90%
+=======================  ================  ==================
+
+The survivors are those of release 1.2's copy, under the same numbers (4,
+8, 9, 20, 105 and 107), and the arguments above hold for them.
+``make crossing-sim`` passed its 32 runs and ``make crossing-sim-before``
+failed as it must, on the same tree.
+
 Known weaknesses
 ----------------
 
@@ -616,3 +700,10 @@ Known weaknesses
 * The crossing simulation shows the crossing fault in three of the six
   crossings that carry it (Crossing simulation above), and whether a run
   catches it depends on the seed.
+* A history rule counts a line as written once its burst's address has
+  been taken on ``m_axi_aw*``, not once an ``OKAY`` response has come back.
+  The swap run has no write error region, so there the two agree, but a
+  rule would not judge a frame whose write failed.
+* The swaps at the end of a fabric reset are swept with resets of three
+  fabric cycles only, and with the delay counted from the cycle in which
+  the bench sees the pin rise.
