@@ -613,7 +613,11 @@ frame after it used history, reading a matte from before the reset.
 ``fix/20_swap_clean.patch`` records how the swap was acknowledged, and a
 frame acknowledged without the take never counts as clean. This covers
 the core's own wait for the echo after a core reset as well, which takes
-the same path. The patch applies after ``fix/10_rtl.patch``.
+the same path. The patch applies after ``fix/10_rtl.patch``. The other
+decisions taken at a swap were read for the same cause and do not share
+it: the frame's history use is set together with the acknowledge, and the
+cache's invalidation after a fabric reset follows a flag that is set from
+the first cycle of the reset status and cleared only by a swap outside it.
 
 ``fix/60_swap_reset.patch`` changes the bench and the cases in three ways,
 as case format 5 (tests/cases/README.rst, Held fabric resets and history
