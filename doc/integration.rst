@@ -77,15 +77,16 @@ reach each clock pin early by the block's insertion delay:
 ==============  ======  ===================  ===========
 clock           corner  mean insertion (ps)  skew (ps)
 ==============  ======  ===================  ===========
-``clk_core``    SS      278.6                29.7
-``clk_core``    FF      164.4                25.5
-``clk_fabric``  SS      193.6                26.5
-``clk_fabric``  FF      114.9                22.3
+``clk_core``    SS      287.4                35.9
+``clk_core``    FF      167.5                29.6
+``clk_fabric``  SS      205.1                25.3
+``clk_fabric``  FF      121.7                20.6
 ==============  ======  ===================  ===========
 
 The insertion is the mean of the registers' clock arrivals from the pin,
-and the skew their spread, from the targets check on the final database
-with sign-off's parasitics. The Liberty views give the range of arrivals at
+and the skew their spread, from the targets check on release 1.3's final
+database (the first run of its flow, flow inputs of 07eade8) with
+sign-off's parasitics. The Liberty views give the range of arrivals at
 each corner as clock tree arcs.
 
 Resets
@@ -178,6 +179,15 @@ and ``HANDOFF_OUT`` builds the views of any other database, and
 the LEF, Liberty and SDC views into the repository. The GDS, the netlists
 and the SPEF are built and never kept.
 
+Releases 1.2 and 1.3 are new runs of the flow on the patched RTL, and ``make
+fix-handoff`` builds their views from the copy's final database into
+``build/fix/handoff``. ``make fix-handoff-views`` keeps them, release 1.2's
+in ``views/release_1.2/`` and release 1.3's in ``views/release_1.3/``. Both
+have release 1.0's pins and outline, and release 1.3's LEF and SDCs equal
+release 1.2's byte for byte, so a level above that moves from release 1.2
+to 1.3 swaps the Liberty views and the GDS. Their clock trees and placement
+are their own, so the clock figures above are release 1.3's.
+
 ===========================  =================================================================
 file                         contents
 ===========================  =================================================================
@@ -218,14 +228,14 @@ leakage is the sum over the cells at that corner, and the SRAMs' share of it
 rests on their typical-only view, so it is an estimate.
 
 The insertion delays (rise, from the clock pin to the registers) and the
-leakage of the views built from the clean build of d1f720b are:
+leakage of release 1.3's views (``views/release_1.3``) are:
 
 ======  ====================  ======================  ============
 corner  ``clk_core`` (ps)     ``clk_fabric`` (ps)     leakage (mW)
 ======  ====================  ======================  ============
-SS      220 to 279            138 to 171              1.95
-TT      164 to 216            107 to 136              1.13
-FF      132 to 179            89 to 115               1.08
+SS      224 to 280            156 to 188              1.97
+TT      169 to 215            121 to 148              1.13
+FF      135 to 177            100 to 124              1.09
 ======  ====================  ======================  ============
 
 Note that a model carries one clock-to-output delay, the latest, for setup
