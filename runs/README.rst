@@ -30,6 +30,8 @@ clean build         d1f720b   ECO         +16.9      0           +6.0  0        
 clean build         ae4de78   ECO         +15.5      0           +6.1  0         0      11,205     release_1.0.rst
 release 1.2 first   01b7c26   global      -2.6       -8.6        0.0   0         n/a    n/a        release_1.2.rst
 release 1.2 first   01b7c26   ECO         +19.4      0           +0.1  0         0      11,208     release_1.2.rst
+release 1.3 first   07eade8   global      -1.7       -7.5        0.0   0         n/a    n/a        release_1.3.rst
+release 1.3 first   07eade8   ECO         +13.2      0           +5.5  0         0      11,220     release_1.3.rst
 ==================  ========  ==========  =========  ==========  ====  ========  =====  =========  ==========================
 
 Area is the standard-cell area without taps and macros. A star marks a run
@@ -47,4 +49,6 @@ ir_estimate_place.rst (1.63% on VDD, 1.36% on VSS, bumps every 50 um).
 Release 1.0 and what ran for it are in release_1.0.rst, and the clip ECO
 of release 1.1 in eco_clip.rst. The rows of release 1.2 are of the
 copy's RTL (clip and fix patches) through the same flow, in a run whose
-flow inputs are those of 01b7c26 (release_1.2.rst).
+flow inputs are those of 01b7c26 (release_1.2.rst), and those of release
+1.3 the same with the swap mend, in a run of the working tree whose flow
+inputs are those of 07eade8 (release_1.3.rst).
