@@ -88,12 +88,37 @@ trace which change moved each figure.
 The release run
 ---------------
 
-The release run is one ``make signoff RECORD=1`` at 07eade8 in an empty
-clone with an empty HOME and the locked files beside it, at 8 threads,
-started at 13:16 UTC. Its flow step passed (13:16 to 15:29, 2 h 13 min).
-Its DEF, netlist and SPEF (but for the SPEF's date) equal the first run's,
-and its GDS has the same layout by KLayout's comparison, with only its
-dates differing. Its later steps had not ended at this commit.
+**The release commit is 07eade8.** The release run is one unbroken ``make
+signoff RECORD=1`` at 07eade8 in an empty clone with an empty HOME and the
+locked files beside it, at 8 threads, from 13:16 to 16:20 UTC on 25
+December (3 h 4 min). It passed 17 of 17 steps:
+
+=======================  ===========  ==================================================
+step                     start (UTC)  result
+=======================  ===========  ==================================================
+flow                     13:16        passed (2 h 13 min)
+handoff                  15:29        passed
+signoff                  15:42        SIGNOFF PASS, 29 passed
+scan-sim and its copy    15:56        8 chains, 1,715 shift cycles; the copy fails
+xcheck and its copy      16:00        passed; the copy fails
+check-floorplan, copy    16:02        passed; the copy fails
+check-targets, copy      16:04        11 passed; the copy fails
+check-handoff, copy      16:08        passed; the copy fails
+crossing-sim, before     16:15        32 of 32 passed; without the fixes it fails
+bench-before-fix         16:17        fails on exactly core_reset, fabric_reset,
+                                      history, malformed and swap
+bench-before-swap        16:19        fails on exactly swap
+=======================  ===========  ==================================================
+
+Its verdict line::
+
+    SIGNOFF PASS dinuba_vie_fix: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with the figures of the first run (``runs/signoff.csv``, 18 figures written
+by ``--record``). Its DEF, netlist and SPEF (but for the SPEF's date) equal
+the first run's, and its GDS has the same layout by KLayout's layout
+comparison, the two files differing only in their dates. The views that it
+built equal those in ``views/release_1.3`` byte for byte.
 
 CI (``.ci/run``) on a fresh clone of 07eade8 with an empty HOME passed 16
 of 16 steps in 15.1 minutes, beside the release run's flow. On a fresh
@@ -107,20 +132,23 @@ What did not run
   trace of the GDS.
 * DRC draws over every window. The default draw of the first run's
   ``signoff run`` and ``signoff run signoff/dinuba_vie_fix.toml --only drc
-  --seed N`` for 19 further seeds, on the first run's GDS, judged 270 of
-  the 285 windows, each draw with 0 judged markers, and 15 had not been
-  judged at this commit (``runs/drc_windows_release_1.3.txt``, from
-  ``scripts/drc_windows.py``). A draw takes about 12 minutes here.
-* ``signoff run --release`` on the release run's database.
+  --seed N`` for seeds 1 to 10 and the 14 further seeds that covered
+  release 1.0, on the first run's GDS, judged 281 of the 285 windows, each
+  draw with 0 judged markers (``runs/drc_windows_release_1.3.txt``, from
+  ``scripts/drc_windows.py``). Four windows, one on the west edge, one on the south
+  edge and two on the north edge, were not judged. A draw takes about 12
+  minutes here.
+* ``signoff run --release`` on the release run's database with its
+  recorded row.
 * Gate-level runs of the crossing simulation: it runs on RTL alone.
 
 Open items
 ----------
 
-``signoff/pending`` holds no row. The release run, the DRC windows above
-and the release check stay open at this commit, and so do the weaknesses
-that the verification plan lists (the one-sided ordering check, the
-crossings that the crossing simulation sees, the argument for survivor
+``signoff/pending`` holds no row. The sign-off command left nothing open.
+The four DRC windows and the release check above stay open, and so do the
+weaknesses that the verification plan lists (the one-sided ordering check,
+the crossings that the crossing simulation sees, the argument for survivor
 105, and what the history rules count).
 
 The SRAM views exist at the typical corner only, so every figure that rests

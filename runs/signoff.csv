@@ -40,16 +40,16 @@ dinuba_vie_fix,bench_full_view_pixels_per_cycle,0.958
 dinuba_vie_fix,bench_latency_cycles,28
 dinuba_vie_fix,bench_miss_delay_cycles,135
 dinuba_vie_fix,bench_pixels_per_cycle,0.986
-dinuba_vie_fix,cell_area_um2,11208.4
+dinuba_vie_fix,cell_area_um2,11220
 dinuba_vie_fix,core_area_um2,25913.9
 dinuba_vie_fix,die_area_um2,27336.5
 dinuba_vie_fix,excepted_endpoints,1340
 dinuba_vie_fix,exceptions,15
-dinuba_vie_fix,hold_slack_ns,0.000111
+dinuba_vie_fix,hold_slack_ns,0.005453
 dinuba_vie_fix,max_delays_ns,1.8
 dinuba_vie_fix,period_ns,1
-dinuba_vie_fix,power_mw,69.2747
-dinuba_vie_fix,setup_slack_ns,0.019418
-dinuba_vie_fix,synth_cells,77388
-dinuba_vie_fix,timed_endpoints,42210
-dinuba_vie_fix,wire_length_um,373113
+dinuba_vie_fix,power_mw,69.1139
+dinuba_vie_fix,setup_slack_ns,0.013158
+dinuba_vie_fix,synth_cells,77840
+dinuba_vie_fix,timed_endpoints,42214
+dinuba_vie_fix,wire_length_um,370485
