@@ -145,8 +145,9 @@ What did not run
 Open items
 ----------
 
-``signoff/pending`` holds no row. The sign-off command left nothing open.
-The four DRC windows and the release check above stay open, and so do the
+The sign-off command left nothing open. The four DRC windows and the
+release check above stay open, as the rows ``drc_windows`` and
+``release_check`` of ``signoff/pending``, and so do the
 weaknesses that the verification plan lists (the one-sided ordering check,
 the crossings that the crossing simulation sees, the argument for survivor
 105, and what the history rules count).
